@@ -17,7 +17,7 @@ TAPS     ?= 2
 PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 export TAPS
 
-.PHONY: ci ci-function ci-checks fourstate check-slvt all kit synth floorplan pdn gpl place cts repair grt route eco final views \
+.PHONY: ci ci-function ci-bench ci-coverage ci-mutants ci-checks fourstate check-slvt all kit synth floorplan pdn gpl place cts repair grt route eco final views \
         views-lib views-sdc views-lef views-netlist views-spef views-gds check-lef check-abstract check-abstract-bad \
         ir ci-flow early check-floorplan scan-shift scan-shift-bad signoff signoff-scripts \
         check-floorplan-bad check-flow-bad clean-flow FORCE
@@ -414,12 +414,24 @@ clean-flow:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CI ?= lock,design,bench,coverage,mutants
+# The sign-off groups run beside the flow, each in a folder of its own.
+# Thread counts are pinned so that the whole stays within 15 cores: the
+# flow's 4, bench 3, coverage 3, mutants 4, and one for the short checks.
+CI_JOBS := 5
 
-ci: ci-function ci-flow ci-checks
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-function ci-flow ci-checks
 
-ci-function: kit
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) -j $(THREADS) --out build/signoff/ci
+ci-function: ci-bench ci-coverage ci-mutants
+
+ci-bench: kit
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 3 --out build/signoff/ci_bench
+
+ci-coverage: kit
+	signoff run signoff/$(DESIGN).toml --only coverage -j 3 --out build/signoff/ci_coverage
+
+ci-mutants: kit
+	signoff run signoff/$(DESIGN).toml --only mutants -j 4 --out build/signoff/ci_mutants
 
 fourstate:
 	scripts/fourstate.sh
