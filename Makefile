@@ -208,11 +208,12 @@ ABSTRACT    := $(OUT)/abstract
 VIEW_MODELS := func_SS func_TT func_FF scan_shift_SS scan_shift_FF
 VIEW_INPUTS  = flow/sdc_filter.tcl $(SDC_FILES) $(COMMON_FILES)
 
-# The slews are kept, so that a model is not redone for want of them.
-.SECONDARY: $(foreach model,$(VIEW_MODELS),$(ABSTRACT)/$(DESIGN)_$(model).slews)
+# The slews and the flat side of the abstract check are kept, so that
+# nothing is redone for want of them.
+.SECONDARY: $(foreach model,$(VIEW_MODELS),$(ABSTRACT)/$(DESIGN)_$(model).slews $(ABSTRACT)/check/$(model)/flat.txt)
 
-# $(1) mode and corner, as in scan_shift_FF
-view_settings = VIEW_MODE=$(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1)) VIEW_CORNER=$(lastword $(subst _, ,$(1)))
+# $(1) mode and corner, as in scan_shift_FF, $(2) prefix of the settings
+view_settings = $(or $(2),VIEW)_MODE=$(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1)) $(or $(2),VIEW)_CORNER=$(lastword $(subst _, ,$(1)))
 
 $(ABSTRACT)/$(DESIGN)_%_SS.slews $(VIEW_DIR)/$(DESIGN)_%.sdc: $(OUT)/6_final.odb flow/views_environment.tcl $(VIEW_INPUTS)
 	mkdir -p $(ABSTRACT) $(VIEW_DIR)
@@ -222,7 +223,9 @@ $(ABSTRACT)/$(DESIGN)_%.slews: $(OUT)/6_final.odb flow/views_environment.tcl $(V
 	mkdir -p $(ABSTRACT) $(VIEW_DIR)
 	$(call run_stage,flow/views_environment.tcl,views_environment_$*,$(call view_settings,$*))
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(ABSTRACT)/$(DESIGN)_%.slews flow/views.tcl $(VIEW_INPUTS)
+# The max library holds the latest clock-to-output arcs, the min library the
+# earliest. Both come from one session.
+$(VIEW_DIR)/$(DESIGN)_%_max.lib $(VIEW_DIR)/$(DESIGN)_%_min.lib: $(ABSTRACT)/$(DESIGN)_%.slews flow/views.tcl $(VIEW_INPUTS)
 	$(call run_stage,flow/views.tcl,views_$*,$(call view_settings,$*))
 
 # The constraints keep their folder, because func.sdc and scan_shift.sdc
@@ -254,7 +257,7 @@ $(VIEW_DIR)/$(DESIGN).spef: $(OUT)/6_final.odb
 $(VIEW_DIR)/$(DESIGN).gds: $(OUT)/6_final.odb
 	$(call copy_view,6_final.gds,$@)
 
-views-lib: $(foreach model,$(VIEW_MODELS),$(VIEW_DIR)/$(DESIGN)_$(model).lib)
+views-lib: $(foreach model,$(VIEW_MODELS),$(VIEW_DIR)/$(DESIGN)_$(model)_max.lib $(VIEW_DIR)/$(DESIGN)_$(model)_min.lib)
 views-sdc: $(foreach mode,func scan_shift,$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) \
            $(foreach name,func common scan_shift,$(VIEW_DIR)/constraints/$(name).sdc)
 views-lef: $(VIEW_DIR)/$(DESIGN).lef
@@ -262,7 +265,7 @@ views-netlist: $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pg.v
 views-spef: $(VIEW_DIR)/$(DESIGN).spef
 views-gds: $(VIEW_DIR)/$(DESIGN).gds
 
-views: views-lib views-sdc views-lef views-netlist views-spef views-gds check-lef check-abstract
+views: views-lib views-sdc views-lef views-netlist views-spef views-gds check-lef check-abstract check-abstract-bad
 
 # The floorplan database is read, not made, so that the views need nothing
 # but the final stage.
@@ -271,29 +274,49 @@ check-lef: $(VIEW_DIR)/$(DESIGN).lef
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(OUT)/6_final.odb FLOORPLAN_LEF=$< \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_lef.log
 
-# The flat side is timed once and kept, the model side on every run.
+# Every model against the flat netlist in its mode and corner. The flat side
+# is timed once and kept, the model side on every run.
 CHECK_ABSTRACT := $(ABSTRACT)/check
-ABSTRACT_LIB   := $(VIEW_DIR)/$(DESIGN)_func_SS.lib
 
-$(CHECK_ABSTRACT)/flat.txt: $(OUT)/6_final.odb scripts/check_abstract.tcl $(VIEW_INPUTS)
+# $(1) model, $(2) max library, $(3) min library, $(4) log
+define check_model
+CHECK_SIDE=model CHECK_DIR=$(CHECK_ABSTRACT)/$(1) $(call view_settings,$(1),CHECK) \
+  ABSTRACT_MAX_LIB=$(2) ABSTRACT_MIN_LIB=$(3) ABSTRACT_LEF=$(VIEW_DIR)/$(DESIGN).lef \
+  $(OPENROAD) scripts/check_abstract.tcl > $(4) 2>&1
+endef
+
+$(CHECK_ABSTRACT)/%/flat.txt: $(OUT)/6_final.odb $(ABSTRACT)/$(DESIGN)_%.slews scripts/check_abstract.tcl $(VIEW_INPUTS)
 	mkdir -p $(LOGS)
-	CHECK_SIDE=flat CHECK_DIR=$(CHECK_ABSTRACT) FLAT_NETLIST=$(OUT)/6_final.v FLAT_SPEF=$(OUT)/6_final.spef \
-	  $(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee $(LOGS)/check_abstract_flat.log
+	CHECK_SIDE=flat CHECK_DIR=$(@D) $(call view_settings,$*,CHECK) SLEWS=$(ABSTRACT)/$(DESIGN)_$*.slews \
+	  FLAT_NETLIST=$(OUT)/6_final.v FLAT_SPEF=$(OUT)/6_final.spef \
+	  $(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee $(LOGS)/check_abstract_flat_$*.log
 
-check-abstract: $(CHECK_ABSTRACT)/flat.txt $(ABSTRACT_LIB) $(VIEW_DIR)/$(DESIGN).lef
-	CHECK_SIDE=model CHECK_DIR=$(CHECK_ABSTRACT) ABSTRACT_LIB=$(ABSTRACT_LIB) ABSTRACT_LEF=$(VIEW_DIR)/$(DESIGN).lef \
-	  $(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee $(LOGS)/check_abstract.log
+check-abstract-%: $(CHECK_ABSTRACT)/%/flat.txt $(VIEW_DIR)/$(DESIGN)_%_max.lib $(VIEW_DIR)/$(DESIGN)_%_min.lib $(VIEW_DIR)/$(DESIGN).lef
+	$(call check_model,$*,$(VIEW_DIR)/$(DESIGN)_$*_max.lib,$(VIEW_DIR)/$(DESIGN)_$*_min.lib,$(LOGS)/check_abstract_$*.log) \
+	  || { cat $(LOGS)/check_abstract_$*.log; exit 1; }
+	grep -E '^(PASS|FAIL) +summary|^check_abstract' $(LOGS)/check_abstract_$*.log
 
-# A model that lost the setup and hold arcs of one input must be rejected.
-check-abstract-bad: $(CHECK_ABSTRACT)/flat.txt $(ABSTRACT_LIB) $(VIEW_DIR)/$(DESIGN).lef
-	rm -rf $(BAD)/abstract
-	mkdir -p $(BAD)/abstract
-	SOURCE_LIB=$(ABSTRACT_LIB) TARGET_LIB=$(BAD)/abstract/$(notdir $(ABSTRACT_LIB)) DROP_PIN=rpt_valid \
-	  $(OPENROAD) tests/cases/drop_arcs.tcl
-	if CHECK_SIDE=model CHECK_DIR=$(CHECK_ABSTRACT) ABSTRACT_LIB=$(BAD)/abstract/$(notdir $(ABSTRACT_LIB)) \
-	  ABSTRACT_LEF=$(VIEW_DIR)/$(DESIGN).lef $(OPENROAD) scripts/check_abstract.tcl > $(BAD)/abstract/run.log 2>&1; then \
+check-abstract: $(foreach model,$(VIEW_MODELS),check-abstract-$(model))
+
+# Two models that must be rejected: the form of release 1.0, whose latest
+# clock-to-output arcs served hold as well, at FF; and one whose input
+# rpt_valid lost its setup and hold arcs, at SS.
+BAD_ABSTRACT := $(BAD)/abstract
+
+check-abstract-bad: $(CHECK_ABSTRACT)/func_FF/flat.txt $(CHECK_ABSTRACT)/func_SS/flat.txt views-lib $(VIEW_DIR)/$(DESIGN).lef
+	rm -rf $(BAD_ABSTRACT)
+	mkdir -p $(BAD_ABSTRACT)
+	if $(call check_model,func_FF,$(VIEW_DIR)/$(DESIGN)_func_FF_max.lib,$(VIEW_DIR)/$(DESIGN)_func_FF_max.lib,$(BAD_ABSTRACT)/latest.log); then \
+	  echo "check_abstract passed latest clock-to-output arcs for hold"; exit 1; fi
+	grep -m 3 -E '^FAIL +hold +[^ ]+ func FF .* ps optimistic$$' $(BAD_ABSTRACT)/latest.log
+	echo "check_abstract rejected the latest arcs for hold as expected"
+	for bound in max min; do \
+	  SOURCE_LIB=$(VIEW_DIR)/$(DESIGN)_func_SS_$$bound.lib TARGET_LIB=$(BAD_ABSTRACT)/$(DESIGN)_func_SS_$$bound.lib DROP_PIN=rpt_valid \
+	    $(OPENROAD) tests/cases/drop_arcs.tcl; \
+	done
+	if $(call check_model,func_SS,$(BAD_ABSTRACT)/$(DESIGN)_func_SS_max.lib,$(BAD_ABSTRACT)/$(DESIGN)_func_SS_min.lib,$(BAD_ABSTRACT)/dropped.log); then \
 	  echo "check_abstract passed a model without the arcs of rpt_valid"; exit 1; fi
-	grep -E '^FAIL +abstract +rpt_valid setup timed in the flat netlist only' $(BAD)/abstract/run.log
+	grep -E '^FAIL +setup +rpt_valid func SS timed in the flat netlist only' $(BAD_ABSTRACT)/dropped.log
 	echo "check_abstract rejected the model without the arcs of rpt_valid as expected"
 
 # ----------------------------------------------------------------------------

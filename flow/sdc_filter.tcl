@@ -69,3 +69,25 @@ proc read_constraints_filtered {path filters} {
         puts "$path: $call"
     }
 }
+
+# Input transitions from a slews file of views_environment.tcl, one line a
+# port: name, max rise, max fall, min rise, min fall. Every input must have
+# its line.
+proc read_input_slews {path} {
+    set count 0
+    foreach line [read_list $path] {
+        lassign $line port_name max_rise max_fall min_rise min_fall
+        set port [get_ports -quiet $port_name]
+        if {[llength $port] != 1} {
+            error "no single input port $port_name"
+        }
+        set_input_transition -rise -max $max_rise $port
+        set_input_transition -fall -max $max_fall $port
+        set_input_transition -rise -min $min_rise $port
+        set_input_transition -fall -min $min_fall $port
+        incr count
+    }
+    if {$count != [llength [all_inputs]]} {
+        error "$count input slews for [llength [all_inputs]] inputs"
+    }
+}

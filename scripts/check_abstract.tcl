@@ -2,15 +2,15 @@
 # check_abstract.tcl   Port slacks of the timing model against the block
 # ============================================================================
 
-# Two sessions at SS. CHECK_SIDE=flat times the routed netlist and its SPEF
-# and leaves the resolved constraints, a wrapper and the port slacks in
-# CHECK_DIR. CHECK_SIDE=model then times the Liberty model in that wrapper
-# under the same constraints and compares.
+# Two sessions for each mode and corner. CHECK_SIDE=flat times the routed
+# netlist and its SPEF and leaves the resolved constraints, a wrapper and the
+# port slacks in CHECK_DIR. CHECK_SIDE=model then times the max and min
+# Liberty models in that wrapper under the same constraints and compares.
 
 source flow/common.tcl
 source flow/sdc_filter.tcl
 
-foreach name {CHECK_SIDE CHECK_DIR} {
+foreach name {CHECK_SIDE CHECK_DIR CHECK_MODE CHECK_CORNER} {
     if {![info exists ::env($name)]} {
         puts "FAIL settings       $name is not set"
         exit 1
@@ -18,6 +18,8 @@ foreach name {CHECK_SIDE CHECK_DIR} {
 }
 set side $::env(CHECK_SIDE)
 set check_dir $::env(CHECK_DIR)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
 
 proc required_file {name} {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
@@ -65,29 +67,37 @@ proc port_slacks {} {
     return $rows
 }
 
+# The kit's libraries are read on both sides, because the constraints
+# derate the SRAM cells by name.
 load_lefs
-load_libs SS
+load_libs $corner
 
 # ----------------------------------------------------------------------------
 # Flat netlist
 # ----------------------------------------------------------------------------
 
-# Against the sign-off reading of the constraints, three things change on
-# both sides, because the model can't follow them: the global derates are
-# left out, since write_timing_model builds the model without derates;
-# port delays refer to the clock edge, since the wrapper has no register pin
-# for at_mean_arrival to pick; and the max delay bounds count the clock
-# latency, since the model's checks already hold it.
+# Against the sign-off reading of the constraints, four things change on
+# both sides, because the model can't follow them: the port environment is
+# replaced by the input slews at which the model was characterized, with no
+# output load; the global derates are left out, since write_timing_model
+# builds the model without derates; port delays refer to the clock edge,
+# since the wrapper has no register pin for at_mean_arrival to pick; and the
+# max delay bounds count the clock latency, since the model's checks
+# already hold it.
 if {$side eq "flat"} {
     read_verilog [required_file FLAT_NETLIST]
     link_design $::env(DESIGN)
     read_spef [required_file FLAT_SPEF]
 
+    set sdc [dict get [dict create func $::env(SDC_FUNC) scan_shift $::env(SDC_SHIFT)] $mode]
     set ::clock_tree_built 0
-    read_constraints_filtered $::env(SDC_FUNC) {
+    read_constraints_filtered $sdc {
+        set_driving_cell  drop_always
+        set_load          drop_always
         set_timing_derate drop_global_derate
         set_max_delay     keep_clock_latency
     }
+    read_input_slews [required_file SLEWS]
     set_propagated_clock [all_clocks]
     file mkdir $check_dir
     write_sdc -no_timestamp $check_dir/constraints.sdc
@@ -144,8 +154,10 @@ foreach name {flat.txt wrapper.v constraints.sdc} {
     }
 }
 read_lef [required_file ABSTRACT_LEF]
-set library [required_file ABSTRACT_LIB]
-read_liberty $library
+set max_library [required_file ABSTRACT_MAX_LIB]
+set min_library [required_file ABSTRACT_MIN_LIB]
+read_liberty -max $max_library
+read_liberty -min $min_library
 
 set flat {}
 foreach line [read_list $check_dir/flat.txt] {
@@ -186,30 +198,19 @@ set model [port_slacks]
 # Comparison
 # ----------------------------------------------------------------------------
 
-# The model is characterized with each port's slew as a ramp at its pin,
-# where the flat netlist has BUFx4 driving the port net's RC. The first
-# clock buffer behind clk_ring, the largest port net at 10.7 fF, is 5.1 ps
-# slower that way, and a first data stage up to 0.5 ps, so 6 ps is allowed.
-set tolerance 6.0
+# A slack that reads better in the model than flat is optimistic. The model
+# may be optimistic by 5 ps at most at any port, in setup or in hold; the
+# largest pessimism is reported.
+set tolerance 5.0
 
-# The model keeps one clock-to-output arc, the latest arrival, which it also
-# uses for hold. Output hold may therefore read better than flat by up to the
-# port's own spread between latest and earliest arrival.
-proc differs {flat model low high} {
-    if {$flat eq "-" || $model eq "-"} {
-        return [expr {$flat ne $model}]
-    }
-    set difference [expr {$model - $flat}]
-    return [expr {$difference < $low || $difference > $high}]
-}
-
-set faults {}
 set table {}
 set compared 0
-set worst_setup 0.0
-set worst_hold 0.0
-set hidden_hold 0.0
-set hidden_port ""
+set untimed 0
+set extremes {}
+foreach check {setup hold} {
+    dict set extremes $check optimism [list 0.0 none]
+    dict set extremes $check pessimism [list 0.0 none]
+}
 dict for {name flat_row} $flat {
     lassign $flat_row direction flat_setup flat_hold spread held
     lassign [dict get $model $name] - model_setup model_hold
@@ -217,37 +218,39 @@ dict for {name flat_row} $flat {
     if {$direction eq "clock"} {
         set status clock
     } elseif {"$flat_setup$flat_hold$model_setup$model_hold" eq "----"} {
+        # In scan shift the functional inputs reach only deselected scan
+        # muxes, so both sides leave them untimed.
         if {$held eq "X"} {
-            lappend faults "$name has no timed path on either side"
-            set status FAIL
+            set status untimed
+            incr untimed
         } else {
             set status "held at $held"
         }
     } else {
         incr compared
-        set hold_high [expr {$direction eq "output" && $spread ne "-" ? $spread + $tolerance : $tolerance}]
-        foreach check {setup hold} flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] \
-            high [list $tolerance $hold_high] {
-            if {$flat_value ne "-" && $model_value eq "-"} {
-                lappend faults "$name $check timed in the flat netlist only"
-                set status FAIL
-            } elseif {$flat_value eq "-" && $model_value ne "-"} {
-                lappend faults "$name $check timed in the model only"
-                set status FAIL
-            } elseif {[differs $flat_value $model_value -$tolerance $high]} {
-                lappend faults [format "%s %s %.2f ps in the model, %.2f ps flat" $name $check $model_value $flat_value]
-                set status FAIL
+        foreach check {setup hold} flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
+            if {$flat_value eq "-" && $model_value eq "-"} {
+                continue
             }
-        }
-        if {$flat_setup ne "-" && $model_setup ne "-"} {
-            set worst_setup [expr {max($worst_setup, abs($model_setup - $flat_setup))}]
-        }
-        if {$flat_hold ne "-" && $model_hold ne "-"} {
-            if {$direction eq "input"} {
-                set worst_hold [expr {max($worst_hold, abs($model_hold - $flat_hold))}]
-            } elseif {$model_hold - $flat_hold > $hidden_hold} {
-                set hidden_hold [expr {$model_hold - $flat_hold}]
-                set hidden_port $name
+            if {$flat_value eq "-" || $model_value eq "-"} {
+                set side_timed [expr {$flat_value eq "-" ? "model" : "flat netlist"}]
+                result $check 0 "$name $mode $corner timed in the $side_timed only"
+                set status FAIL
+                continue
+            }
+            set difference [expr {$model_value - $flat_value}]
+            lassign [dict get $extremes $check optimism] most
+            if {$difference > $most} {
+                dict set extremes $check optimism [list $difference $name]
+            }
+            lassign [dict get $extremes $check pessimism] most
+            if {-$difference > $most} {
+                dict set extremes $check pessimism [list [expr {-$difference}] $name]
+            }
+            if {$difference > $tolerance} {
+                result $check 0 [format "%s %s %s %.2f ps in the model, %.2f ps flat, %.2f ps optimistic" \
+                                     $name $mode $corner $model_value $flat_value $difference]
+                set status FAIL
             }
         }
     }
@@ -262,17 +265,18 @@ foreach row $table {
 }
 
 puts ""
-foreach fault $faults {
-    result abstract 0 $fault
+result ports 1 "$compared ports compared in $mode at $corner, $untimed untimed on both sides"
+foreach check {setup hold} {
+    lassign [dict get $extremes $check optimism] optimism optimistic_port
+    lassign [dict get $extremes $check pessimism] pessimism pessimistic_port
+    puts [format "%-4s %-14s %s %s %s, largest optimism %.2f ps (%s), allowed %.1f ps, largest pessimism %.2f ps (%s)" \
+              [expr {$optimism <= $tolerance ? "PASS" : "FAIL"}] summary $mode $corner $check \
+              $optimism $optimistic_port $tolerance $pessimism $pessimistic_port]
 }
-result ports [expr {[llength $faults] == 0}] "$compared ports compared, [llength $faults] faults"
-result setup [expr {$worst_setup <= $tolerance}] [format "largest difference %.2f ps, allowed %.1f ps" $worst_setup $tolerance]
-result hold [expr {$worst_hold <= $tolerance}] [format "inputs, largest difference %.2f ps, allowed %.1f ps" $worst_hold $tolerance]
-puts [format "Output hold reads up to %.2f ps better in the model than flat (%s)." $hidden_hold $hidden_port]
 
 puts ""
 if {$failures > 0} {
-    puts "check_abstract: $failures checks failed for $library"
+    puts "check_abstract: $failures checks failed in $mode at $corner for $max_library and $min_library"
     exit 1
 }
-puts "check_abstract: $library matches the routed block within $tolerance ps"
+puts "check_abstract: $mode at $corner, $max_library and $min_library are never more than $tolerance ps optimistic"
