@@ -26,6 +26,7 @@ F1     2     sign-off   +18.2    0        -105.2    0        0     6,927     fin
 F2     2     sign-off   +17.1    0        +1.1      0        0     6,966     final run, scan enable ECO
 F3     2     sign-off   +19.7    0        +6.6      0        0     6,957     clean rebuild, SE slew failed
 F4     2     sign-off   +27.4    0        +7.0      0        0     6,959     clean rebuild, release 1.0
+F5     2     sign-off   +27.4    0        +7.0      0        0     6,959     clean build, release 1.0.1
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -35,4 +36,5 @@ alone R1 had +5.9 ps and F1 +0.7 ps at FF, and both misses are in
 ``scan_shift``). The DRC column counts the deck's markers beyond those of
 stock blocks, on the 66 windows that the command checks. The clock tree
 trials are in ``runs/cts.rst``, R1 in ``runs/route.rst``, F1 and F2 in
-``runs/final.rst``, and the clean rebuilds in ``runs/rebuild.rst``.
+``runs/final.rst``, the clean rebuilds in ``runs/rebuild.rst``, and F5
+with the change of the timing models in ``runs/views.rst``.

@@ -11,24 +11,25 @@ project's own Yosys and OpenROAD flow.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run F4 with fill: the coefficient banks in the
+The picture shows the routed block of run F5 with fill: the coefficient banks in the
 east column, the accumulators, pilot log and report FIFO on the north edge,
 and the plan banks at the south end of the west edge.
 
 ## Status
 
-The block is signed off. Run F4 in `runs/runs.rst`, a clean build of
-commit 3c6a0f2 by `make signoff SIGNOFF_FLAGS=--release`, gave
-**SIGNOFF PASS** (30 checks passed, 4 not applicable) with the release
-bars, and every project script passed on it. The figures below come from
-F4 (`runs/rebuild.rst`), with the worst paths read on the run before it, F3.
+The block is signed off. Release 1.0.1 is commit 703d049: run F5 in
+`runs/runs.rst`, a clean clone of that commit built from an empty `build/`
+by `make signoff SIGNOFF_FLAGS=--release`, gave **SIGNOFF PASS** (30 checks
+passed, 4 not applicable) with the release bars, and every project script
+passed on it, the timing model check of all five models included. The
+figures below come from F5.
 
 The RTL is frozen as of commit 6ef8d2c. The outline, derived from 53%
 starting utilization at 1.5 : 1 in section 8 of `doc/plan.rst`, is a core of
 205.740 x 137.160 um in a die of 210.060 x 141.480 um.
 
 The following table lists the targets of the specification against what
-run F4 measured. Timing through the SRAMs rests on their typical-only views
+run F5 measured. Timing through the SRAMs rests on their typical-only views
 widened by a 10% cell derate, so those paths are estimates.
 
 | Target                                   | Limit                       | Measured                               | Source                   |
@@ -52,39 +53,58 @@ widened by a 10% cell derate, so those paths are estimates.
 | No SLVT instance                         | none at any checkpoint      | none in 12 checkpoints and 2 netlists  | `check_no_slvt.sh`       |
 | Starting utilization                     | 53%                         | 52.0% at the floorplan                 | `check_floorplan.tcl`    |
 | Outline                                  | 1.5 : 1, frozen             | 210.060 x 141.480 um die, 1.500        | sign-off goal, own check |
+| Timing abstract for the top level        | hand-off view               | 5 pairs, at most 0.01 ps optimistic    | `check_abstract.tcl`     |
 
 The power figure adds each macro's configured 4 mW (64x256, 128x64) or
 2 mW (256x32) to its Liberty power, so the macro share of 44.7 mW is more
 than the 26 mW that the specification's figures sum to, and the IR drop is
 conservative for that reason.
 
-Closed: every target above, the hand-off views and their checks, the
-integration datasheet, the planted faults, and release 1.0.
+Closed: every target above, the hand-off views with a max and a min timing
+model for each mode and corner and their check, the integration datasheet,
+the planted faults, and releases 1.0 and 1.0.1.
 Open: nothing is pending. The DRC deck of the command checks 66 of the
 die's 330 windows, and timing through the SRAMs rests on typical-only views.
+What the model check leaves out is listed in `runs/views.rst`, section 4.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3c6a0f2. A clean clone built it with
-`make signoff SIGNOFF_FLAGS=--release` on 2026-12-23, which ran the flow to
-GDS, the hand-off views (`make views`, with `check-abstract` and the LEF
-check), the project's scripts and the sign-off command, and gave
+### Release 1.0.1
+
+Release 1.0.1 is commit 703d049, run F5. It changes only the hand-off
+timing models and their check: the RTL, constraints and flow up to the
+final database are those of release 1.0, and F5 rebuilt the same database.
+Each mode and corner now ships a max library, with the latest
+clock-to-output arcs, and a min library, with the earliest, read by the
+chip as that corner's `-max` and `-min` library. `make check-abstract`
+times all five pairs against the flat netlist and SPEF in their own mode
+and corner and requires that no port reads more than 5 ps better in the
+model than flat, in setup or in hold. On F5 the largest optimism was
+0.01 ps. Its failing case, `make check-abstract-bad`, rejects the release
+1.0 form, in which the latest arcs also served hold (up to 16.08 ps
+optimistic at FF), and a model without the arcs of one input. The change
+and its figures are recorded in `runs/views.rst`.
+
+A clean clone of commit 703d049 with an empty `build/` ran
+`make signoff SIGNOFF_FLAGS=--release` in 9,475 s (158 minutes) and gave
 `SIGNOFF PASS grapnel_mod: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`. Its figures are those of the table above, and its record
-is section 5 of `runs/rebuild.rst`. The synthesis to detailed routing
-stages of that build were made at commit 0d4d7b7 from an empty `build/`,
-and their inputs are the same at 3c6a0f2.
+rebuilt, levels`, with the views and both abstract check targets passing.
+
+### Release 1.0
+
+Release 1.0 is commit 3c6a0f2, run F4. A clean clone built it with
+`make signoff SIGNOFF_FLAGS=--release` on 2026-12-23 and gave the same
+verdict. Its record is section 5 of `runs/rebuild.rst`. The synthesis to
+detailed routing stages of that build were made at commit 0d4d7b7 from an
+empty `build/`, and their inputs are the same at 3c6a0f2. Its timing models
+held one clock-to-output arc for setup and hold alike, which release 1.0.1
+replaces.
 
 Three mutants survive: a stuck dwell mark on the H input of the
 prefilter's coefficient load, a stuck leftover flag in the H framer, and a
 stuck end-of-sweep compare in the update sweep. None of them can change a
 port or a register read, for the reasons given in section 4.2 of the design
 review, so they stay listed there as limits of the cover.
-
-The timing models leave out the port driver and load of the constraints
-and every derate, and are characterized at the input slews of that driver.
-They hold one clock-to-output arc for setup and hold alike, so hold at an
-output reads up to 29.5 ps better in the model than flat at SS.
 
 ## Use
 
@@ -96,8 +116,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, the flow through global placement with its own checks,
 `signoff run --early` on the placed database, the floorplan and scan chain
 check, the scan shift simulation, the four-state simulation and the no-SLVT
-check, each with a case that must fail. A clean clone passed it in 26
-minutes.
+check, each with a case that must fail. The sign-off command's groups run
+beside the flow, at pinned thread counts of 3, 3 and 4 for bench, coverage
+and mutants and 4 for the flow. A clean clone of commit 703d049 passed it
+in 776 s (13 minutes), against about 26 minutes when the groups ran one
+after another.
 
 `make signoff` builds everything from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan and the scan enable tree, clock
@@ -111,12 +134,13 @@ release bars). Each stage is redone only when the content of its inputs
 changes.
 
 `make views` writes the hand-off views of the final database into
-`build/flow/views`: Liberty models of `func` at SS, TT and FF and of
-`scan_shift` at SS and FF, the SDC of each mode with copies of the
+`build/flow/views`: a max and a min Liberty model of `func` at SS, TT and FF
+and of `scan_shift` at SS and FF, the SDC of each mode with copies of the
 constraints, the abstract LEF, the netlist with and without supplies, SPEF
-and GDS. It then checks the LEF against the floorplan and the SS model of
-`func` against the flat netlist (`make check-abstract`, whose failing case is
-`make check-abstract-bad`).
+and GDS. It then checks the LEF against the floorplan and every model pair
+against the flat netlist (`make check-abstract`), and runs the check's
+failing cases (`make check-abstract-bad`). How the chip reads the models is
+given in section 9 of the integration datasheet.
 
 The project needs the installed tools: Yosys, OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout, the ORFS ASAP7 platform in
