@@ -192,7 +192,7 @@ Mode         Corner Setup before   Setup after    Hold before   Hold after
 ============ ====== ============== ============== ============= =============
 func         SS     +27.4 ps       +21.4 ps       +30.4 ps      +30.3 ps
 func         TT     +329.8 ps      +329.3 ps      +18.7 ps      +18.5 ps
-func         FF     +411.6 ps      +417.7 ps      +7.0 ps       +6.5 ps
+func         FF     +411.6 ps      +411.3 ps      +7.0 ps       +6.5 ps
 scan_shift   SS     +6,386.4 ps    +6,386.1 ps    +30.4 ps      +30.3 ps
 scan_shift   TT     +6,571.1 ps    +6,571.0 ps    +18.7 ps      +18.5 ps
 scan_shift   FF     +6,669.5 ps    +6,669.4 ps    +7.0 ps       +6.5 ps
@@ -257,13 +257,97 @@ another, such as a mux built from NAND2 gates in a larger spare pool.
 
 * The bench runs on the patched RTL and on both netlists (gate-level runs
   of the sign-off command), but the ``freeze`` run checks three beams
-  directly in the mid-sweep case and relies on the model for the others;
-  its other weaknesses are listed with the bench.
+  directly in the mid-sweep case and relies on the model for the others.
+* The bench places each ring write of ``ADAPT`` on the symbol edge that it
+  computes from the ring crossing of the release (the request toggle one
+  ring cycle after the last word, two synchronizer flops and the access
+  cycle), and stops when an edge tie makes that edge unknown. The
+  specification does not give a ring write's landing cycle, so the cases
+  of R13 rest on that prediction, and the model now also changes ``MU``
+  and ``LOG_SHIFT`` at that edge, where the release bench let them land
+  with the response. A change of the crossing would fail the bench rather
+  than the specification.
 * The patch's SAT proof and the command's ``equiv`` both hold ``scan_en``
   at 0. The scan path of the two new flops is covered by the shift
   simulation only.
 * The derivation's selects are chosen among the new registers' outputs
   only. Points that depend on a decode, such as the ring read data, get
   copied cones.
-* E4 reused E2's patch, because its inputs were unchanged. The clean
-  release build that rebuilds base and ECO in one run has not been made.
+* E4 reused E2's patch, because its inputs were unchanged. The release
+  build E5 (section 8) derived the patch again from its own rebuilt base
+  and synthesis, and it came out byte for byte equal.
+* Two clock buffers of the release flow's tree step (the buffers in
+  front of the clock pins of the ``accum_v`` and ``pilot_log`` macros) are
+  named after a memory
+  address (``_00f9efa9c3550000_p_odb__dbInst_clock_buffer_1`` in E5), so
+  their names, and those of their output nets, differ from build to build.
+  Placement, wiring and every figure repeat. The ECO compares with the
+  base of its own build, so ``frozen`` is not affected, but a netlist of
+  one build can't be compared by name with another's at these two cells.
+  The release flow stays as it is, so both releases keep the fault.
+
+8 Release build, E5
+===================
+
+Release 1.1 is commit 87a84c4. A clean clone of it, with an empty
+``build/``, ran ``make eco-signoff SIGNOFF_FLAGS=--release`` on 2026-12-24
+in 13,312 s (3 h 42 min), alone on the machine. The steps took the times
+of the following table, from the stage logs' dates.
+
+======================================================= =========
+Step                                                    Time
+======================================================= =========
+Release 1.0.1 base, synthesis to GDS                    86.5 min
+ECO sources, synthesis of the patched copy              1.1 min
+``python-sat`` install, patch derivation and proof      2.7 min
+Failing case of the derivation (``eco-patch-bad``)      1.7 min
+Patch stage with placement and routing (``eco_patch``)  28.7 min
+Extraction and hold round (``5_5_eco``)                 19.5 min
+Fill, netlist, SPEF, GDS, pictures                      0.9 min
+Views, LEF check, model check and its failing cases     10.3 min
+Project scripts                                         2.2 min
+Sign-off command, release bars                          68.2 min
+======================================================= =========
+
+The sign-off command gave::
+
+    SIGNOFF PASS grapnel_mod_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+``record`` now applies and passes, since ``runs/signoff.csv`` holds E4's
+figures: every figure of the report equals E4's except the RTL simulation
+time (10.4 s against 11.4 s). ``frozen`` passed with the 17 removed cells
+and 2 new sinks of its ``except`` list, ``equiv`` compared 5,893 registers,
+1,263 macro inputs and 106 outputs, and all five planted faults were
+caught, the release ones included. The base added the same five hold
+buffers as F5 and met DRT-1231 at the same pin in the release's ECO
+round. Its final netlist and SPEF equal those of the 4b278b1 rebuild
+(whose slack the command measured at +27.4 ps setup and +7.0 ps hold)
+apart from the two names of section 7; E5 itself did not time the base.
+The derivation printed the
+lines of section 4.1, and its ``patch.json`` is byte for byte that of E4.
+The ECO stage met no DRT-1231. The ECO cell list and the picture
+``doc/layout_eco.png`` are byte for byte E4's, as are the ten timing
+models and the scan chain report. The ECO database's netlist and SPEF
+differ from E4's only in the two names of section 7 and the SPEF's date.
+
+The project scripts on the ECO database gave::
+
+    SCAN PASS 16 chains, 2635 bits compared in 532 cycles
+    PASS insertion clk_sym 310.7 ps, limit 350 ps
+    PASS skew clk_sym 53.9 ps, limit 80 ps
+    check_floorplan: all checks passed
+    PASS build/eco/flow/6_final.odb: no SLVT instance among 419177
+    fourstate: PASS
+
+with the no-SLVT check on the patched synthesis, the final netlist and
+the routed, hold round and final databases, and the model check as in
+E4: at most 0.01 ps optimistic in every pair, and both failing cases
+rejected (10.35 ps optimistic hold at ``m_axis_h_tvalid`` from the latest
+arcs, and a model without the arcs of ``rpt_valid``). The derivation's
+failing case rejected the patch without ``reg_ack_rdata[8]``.
+``scripts/clock_corners.tcl`` on E5's database at SS, TT and FF printed
+E4's tables line for line.
+
+Section 5's table gave +417.7 ps for setup after the ECO in ``func`` at
+FF until E5, which is a copying error: E4's report, like E5's, holds
+0.411304 ns, and the table now says +411.3 ps.

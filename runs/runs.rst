@@ -30,6 +30,7 @@ F5     2     sign-off   +27.4    0        +7.0      0        0     6,959     cle
 E1     2     ECO route  -5.5     -        -         -        -     -         release 1.1 ECO, copied cones
 E2     2     sign-off   -7.5     -0.014   +8.0      0        0     6,985     release 1.1 ECO, selects
 E4     2     sign-off   +21.4    0        +6.5      0        0     6,985     release 1.1 ECO, SIGNOFF PASS
+E5     2     sign-off   +21.4    0        +6.5      0        0     6,985     clean build, release 1.1
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -44,4 +45,5 @@ with the change of the timing models in ``runs/views.rst``. The E runs are
 the release 1.1 ECO on a rebuild of release 1.0.1, recorded in
 ``runs/eco.rst``. E1 gives the ECO session's figure on extracted wires, as
 its hold round stopped, and E2 ran the sign-off command without the bench
-groups. E3 was stopped after routing.
+groups. E3 was stopped after routing. E5 is the clean build of release 1.1
+(``runs/eco.rst``, section 8).

@@ -17,12 +17,17 @@ and the plan banks at the south end of the west edge.
 
 ## Status
 
-The block is signed off. Release 1.0.1 is commit 703d049: run F5 in
-`runs/runs.rst`, a clean clone of that commit built from an empty `build/`
-by `make signoff SIGNOFF_FLAGS=--release`, gave **SIGNOFF PASS** (30 checks
-passed, 4 not applicable) with the release bars, and every project script
-passed on it, the timing model check of all five models included. The
-figures below come from F5.
+The block is signed off in two releases. Release 1.1 is commit 87a84c4:
+run E5 in `runs/runs.rst`, a clean clone of that commit built from an empty
+`build/` by `make eco-signoff SIGNOFF_FLAGS=--release`, gave **SIGNOFF
+PASS** (31 checks passed, 3 not applicable) with the release bars on the
+`FREEZE` ECO of the release 1.0.1 database, and every project script passed
+on it. Release 1.0.1 is commit 703d049: run F5, a clean clone built by
+`make signoff SIGNOFF_FLAGS=--release`, gave **SIGNOFF PASS** (30 checks
+passed, 4 not applicable), and every project script passed on it, the
+timing model check of all five models included. The figures of the
+following table come from F5, the release 1.0.1 build; those of release 1.1
+are in its section below.
 
 The RTL is frozen as of commit 6ef8d2c. The outline, derived from 53%
 starting utilization at 1.5 : 1 in section 8 of `doc/plan.rst`, is a core of
@@ -62,22 +67,23 @@ conservative for that reason.
 
 Closed: every target above, the hand-off views with a max and a min timing
 model for each mode and corner and their check, the planted faults, and
-releases 1.0 and 1.0.1.
-Open: release 1.1 (the `FREEZE` ECO below) passed sign-off in development
-run E4 but has not had its clean release build. The integration datasheet
-now gives release 1.1's clock, scan and model check figures from E4.
-Nothing is pending in `signoff/pending`. The DRC deck of the command checks 66 of the
-die's 330 windows, and timing through the SRAMs rests on typical-only views.
-What the model check leaves out is listed in `runs/views.rst`, section 4.
+releases 1.0, 1.0.1 and 1.1 (the `FREEZE` ECO below).
+Open: nothing is pending in `signoff/pending`. The DRC deck of the command
+checks 66 of the die's 330 windows, and timing through the SRAMs rests on
+typical-only views. What the model check leaves out is listed in
+`runs/views.rst`, section 4, and what the ECO leaves unchecked in
+`runs/eco.rst`, section 7: among it, two clock buffers of the release flow
+are named after a memory address, so their names differ between builds.
 
 ## Releases
 
-### Release 1.1 (in progress)
+### Release 1.1
 
 Release 1.1 adds the `FREEZE` field in bit 7 of `ADAPT` and version 2 in
 `ID` (sections 7.3 and 8.2 of `doc/interface.rst`) as a functional ECO on
 the routed database of release 1.0.1. The RTL and flow of release 1.0.1
-are unchanged, so `make` still rebuilds that database exactly. The change
+are unchanged, so `make` still rebuilds that database exactly, apart from
+the names of two clock buffers (`runs/eco.rst`, section 7). The change
 lives in `eco/`: patches of the RTL, model, testbench and design file that
 `make eco-src` applies to a copy in `build/eco/src`, the patch derivation
 (`eco/derive_patch.py`, proved by SAT with `python-sat`), the stage on the
@@ -89,21 +95,25 @@ goals (no start cell moved, at most twice the patch's 264 cells added).
 The method is section 9 of `doc/plan.rst`, and the runs that led to it are
 recorded in `runs/eco.rst`.
 
-Run E4 applied the ECO to a fresh build of release 1.0.1 (base at commit
-4b278b1, built from an empty `build/`; ECO scripts of commit 4e70353, with
-the patch derived at the same inputs in run E2). The sign-off command with
-`signoff/grapnel_mod_eco.toml` then gave the verdict and figures of the
-following table (`runs/eco.rst`, section 5), and every project script
-passed on the ECO database.
+Release 1.1 is commit 87a84c4, run E5. A clean clone of that commit with
+an empty `build/` ran `make eco-signoff SIGNOFF_FLAGS=--release` on
+2026-12-24 in 13,312 s (3 h 42 min): it rebuilt release 1.0.1, derived and
+proved the patch again, applied it, wrote and checked the views, ran the
+project's scripts and then the sign-off command, which gave
+`SIGNOFF PASS grapnel_mod_eco: 31 passed; not applicable: antenna,
+rebuilt, levels`, with `frozen`, `equiv` and `record` applicable and
+passed. The figures of the following table come from E5 (`runs/eco.rst`,
+sections 5 and 8); the development run E4 gave the same.
 
-| Figure                                   | Limit or goal        | Run E4                                 |
+| Figure                                   | Limit or goal        | Run E5                                 |
 |------------------------------------------|----------------------|----------------------------------------|
-| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 30 passed, 4 not applicable                             |
+| Sign-off command, release bars           | SIGNOFF PASS         | SIGNOFF PASS, 31 passed, 3 not applicable |
 | `clk_sym` setup at SS, `func`            | met                  | +21.4 ps (release 1.0.1: +27.4 ps)     |
 | Hold at FF, both modes                   | met                  | +6.5 ps (release 1.0.1: +7.0 ps)       |
 | Equivalence with the patched RTL's netlist | every point proved | 5,893 registers, 1,263 macro inputs, 106 outputs |
 | `frozen` against release 1.0.1           | no change            | placement, pins, pin order, outline, clock tree unchanged |
 | Start cells moved, cells added           | 0, at most 528       | 0, 298 (17 removed, 0 resized)         |
+| Planted faults                           | each caught          | 5 of 5, the ECO's own included         |
 | `clk_sym` insertion, skew at SS          | 350 ps, 80 ps        | 310.7 ps, 53.9 ps                      |
 | Longest scan chain                       | 404                  | 404, shift simulation passes 16 chains |
 | Power at the workload, IR drop           | -, 3%                | 61.08 mW, 0.84%                        |
@@ -111,9 +121,14 @@ passed on the ECO database.
 
 The picture `doc/layout_eco.png` marks the 298 cells that the ECO added.
 
-Release 1.1 is not yet signed off as a release: the clean clone at one
-commit with an empty `build/` and one `make eco-signoff
-SIGNOFF_FLAGS=--release` has not been run, so E4 is a development run.
+What stays open in release 1.1 is listed in `runs/eco.rst`, section 7:
+the bench checks three beams directly in the mid-sweep case, the patch's
+proof and `equiv` hold `scan_en` at 0, the bench places `ADAPT` writes on
+the symbol edge that it predicts from the ring crossing (the specification
+gives no landing cycle, and `MU` and `LOG_SHIFT` now follow that edge too),
+and two clock buffers of the release flow are named after a memory address,
+so their names differ between builds. The three surviving mutants of the
+release stay.
 
 ### Release 1.0.1
 
@@ -166,9 +181,10 @@ check, each with a case that must fail. The bench, coverage and mutant
 groups run on the release and then, in the same slot, on the patched copy
 of release 1.1 with `signoff/grapnel_mod_eco.toml`. The groups run beside
 the flow, at pinned thread counts of 3, 3 and 4 for bench, coverage and
-mutants and 4 for the flow. A clean clone of commit 4e70353 passed it in
-806 s (13.4 minutes), while an 8-thread routing run shared the machine.
-Commit 703d049, without the release 1.1 groups, took 776 s.
+mutants and 4 for the flow. CI passed it on commit 87a84c4, release 1.1,
+in 800 s (13.3 minutes); a clean clone of commit 4e70353 took 806 s while
+an 8-thread routing run shared the machine. Commit 703d049, without the
+release 1.1 groups, took 776 s.
 
 `make signoff` builds everything from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan and the scan enable tree, clock
