@@ -329,10 +329,14 @@ check-floorplan: $(OUT)/2_floorplan.odb $(CHECK_DB)
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(CHECK_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-early: $(OUT)/4_1_gpl.odb
-	signoff run signoff/grapnel_mod.toml --early $(OUT)/4_1_gpl.odb --out build/signoff/early
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
 
-ci-flow: gpl check-floorplan early check-flow-bad check-floorplan-bad scan-shift scan-shift-bad
+early: $(OUT)/4_1_gpl.odb
+	signoff run $(EARLY_CONFIG) --early $(OUT)/4_1_gpl.odb --out build/signoff/early
+
+# CI's flow slot runs on the derivative (flow/compact.mk), whose sources are
+# release 1.1's.
+ci-flow: compact-ci
 
 # Each check must be seen to fail on a bad input. These targets build the bad
 # input from a case in tests/cases and pass only when the check rejects it
@@ -440,6 +444,12 @@ clean-flow:
 include eco/eco.mk
 
 # ----------------------------------------------------------------------------
+# Release 2.0 derivative
+# ----------------------------------------------------------------------------
+
+include flow/compact.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -477,4 +487,6 @@ check-slvt: $(SYNTH_NETLIST) $(OUT)/4_1_gpl.odb
 	  echo "check_no_slvt passed a netlist with an SLVT cell"; exit 1; fi
 	echo "check_no_slvt rejected the SLVT cell as expected"
 
-ci-checks: fourstate check-slvt
+# The SLVT check runs in the flow slot, on the derivative's netlist and
+# placement.
+ci-checks: fourstate

@@ -239,3 +239,51 @@ loading the sweep's load-flag register, so no macro input changes its
 function and the patch reaches registers only. The failing case of R16 is
 therefore covered by the script's check on the ring read data, not by a
 macro input.
+
+6 Release 2.0 derivative
+========================
+
+The plan of the compact derivative ``grapnel_mod_c``, release 1.1's function
+in an outline at 65% starting utilization with spare cells and decap in its
+base layers, was checked in the same way before the work. The cases found
+are given in the following table, with the fix that went into the plan and
+the run that covers each. The runs are those of the derivative's record.
+
+==== ======================================= ======== ============================================== ==========================
+No.  Failing case                            Severity Fix                                            Cover
+==== ======================================= ======== ============================================== ==========================
+R18  Rounded to 4 modulo 8 rows, 460 rows    high     The outline is rounded first and the die       floorplan check on the
+     give a die of 24,499 um2, above a                limit (at most 24,500 um2) set from the        derivative (outline,
+     limit set just over the unrounded                460-row result. Spares and decap get lines     utilization with
+     estimate; 452 rows give 23,677 um2 but           in the area table, and decap stops at 64.5%    allowances, placed
+     about 66% placed with spares, above              placed utilization.                            utilization with decap),
+     the floorplan check's 65% ceiling. The                                                          sign-off ``die_area_um2``
+     area table had no line for spares or
+     decap.
+R19  Decap placed by drop goes to the        high     Decap to a per-region budget of at most half   free sites by region
+     narrow gap between the report FIFO's             the free sites, none within 22 um of a         before the post-route
+     and the pilot log's halos, where 115             macro's pin side or in gaps under 30 um        round, decap count equal
+     macro inputs need hold cells. Decap              between macros, placed FIRM and counted in     before and after it, and
+     cells are spacers, so the floorplan              the floorplan check; ECO scripts remove        ``make compact-decap-bad``
+     check skips them, the ECO round's lock           only ``FILLER`` cells; the total is derived
+     pushes hold buffers away, and                    from the swap cycle's charge as an estimate.
+     ``remove_fillers`` deletes every
+     unlocked decap.
+R20  A spare flop with its clock tied must   high     Each cluster carries a clock gate with its     spare table of each
+     join an existing gate clone's net, but           test enable tied; the pool is sized for        cluster and of the spares
+     clones reach 16 um and the spare grid            fixes of tens of gates, and a change the       within reach of each
+     is 20 um, and metal cannot add a clone           size of release 1.1 stays all-layer.           unit, clock report with
+     or buffer; release 1.1's 128 selects                                                            the spare gates' pins
+     would not fit any spread pool either.                                                           unconnected,
+                                                                                                     ``make compact-spares-bad``
+R21  The tree script is in the tree stage's  medium   Every release stage's inputs stay byte for     content stamps of the
+     content stamp, so renaming the macro             byte; spares, decap and the renaming are       release stages at the 2.0
+     clock buffers there rebuilds release             derivative-only stages.                        commit against 87a84c4
+     1.0.1 from the tree onward with a
+     changed script.
+R22  CI's five jobs take all 15 cores and    medium   CI's flow slot moves to the derivative, and    timed CI on a clean clone
+     the flow slot sets its 13 minutes; a             no function group is added, since the
+     second synthesis and placement for the           derivative has release 1.1's sources.
+     derivative takes CI to about 25
+     minutes.
+==== ======================================= ======== ============================================== ==========================

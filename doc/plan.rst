@@ -380,3 +380,188 @@ the nets of changed pins and of every cell within a micron of a new cell
 are rerouted, with the DRT-1231 retry of the release ECO stage. The release
 scripts then repair hold on extracted wires and add fill, netlist, SPEF and
 GDS in ``build/eco/flow``.
+
+10 Release 2.0: the compact derivative
+======================================
+
+The derivative ``grapnel_mod_c`` carries release 1.1's function (the frozen
+RTL with ``eco/rtl.patch``, ``TAPS`` = 2, ``ID`` version 2, synthesized by
+the release script) in a smaller outline, with spare cells and decap in its
+base layers for later metal-only changes. Clocks and periods, modes, port
+budgets and pin edges, latency and throughput, the 16 scan chains, the
+``clk_sym`` insertion and skew limits, the drop limit, the layers and the
+ban on SLVT cells are those of the release. Its rules are in
+``flow/compact.mk`` and its build folder is ``build/compact``.
+
+10.1 Outline
+------------
+
+The outline follows from 65% starting utilization by the method of section
+8, with the release 1.1 netlist (47,470 cells, 5,893 flip-flops, 6,091 um2
+of cells) and lines for spares and decap, in the following table.
+
+=============================================== ===========
+Area                                            um2
+=============================================== ===========
+Synthesized cells                               6,091
+Scan flops, 5,893 x (0.3645 - 0.2916)           430
+SRAM input hold cells, 6,000 x 0.0729           437
+Clock tree, 300 buffers x 0.13                  40
+Tap and end cells, 2,100 x 0.0292               61
+Spare clusters, 54 x 1.633                      88
+Decap                                           115
+Eight macros                                    7,639
+Total                                           14,901
+=============================================== ===========
+
+At 65% the core takes 22,925 um2, which at 1.5 : 1 is 185.4 x 123.6 um.
+Rounded as in section 8 to a row count of 4 modulo 8, 460 rows give the
+outline in the following table. The die limit of the derivative's sign-off
+limits (at most 24,500 um2) was set from this rounded result, since the
+next lower count, 452 rows, gives about 66% placed utilization with spares,
+above the floorplan check's ceiling of 65%. The floorplan check adds the
+1,110 um2 of scan, hold cells, tree, spares and decap to the area that it
+finds at the floorplan.
+
+==================== ======================
+Outline              Size
+==================== ======================
+Core                 186.300 x 124.200 um
+Core margin          2.160 um on each side
+Die                  190.620 x 128.520 um, 24,499 um2 (17.6% less than release 1.0)
+Core utilization     64.4% with allowances
+==================== ======================
+
+10.2 Floorplan
+--------------
+
+The floorplan script is the release's, and the arrangement of section 6
+scales to the smaller core, as in the following table (lower-left and
+upper-right corners in um, from the die origin).
+
+===================== ================ ============ =============================
+Macro                 Orientation      Pins         Box
+===================== ================ ============ =============================
+``u_coef_bank1``      MX               west         155.21, 79.56 to 188.46, 126.36
+``u_coef_bank0``      R0               west         155.21, 32.74 to 188.46, 79.54
+``u_accum_v``         MX               west         109.96, 79.56 to 143.21, 126.36
+``u_accum_h``         MX               west         64.71, 79.56 to 97.96, 126.36
+``u_pilot_log``       MX               west         44.35, 84.36 to 52.71, 126.36
+``u_report_fifo_ram`` R180             east         2.16, 104.76 to 18.88, 126.36
+``u_dwell_bank1``     MY               east         2.16, 45.26 to 10.52, 87.26
+``u_dwell_bank0``     MY               east         2.16, 2.16 to 10.52, 44.16
+===================== ================ ============ =============================
+
+The coefficient column takes three quarters of the east edge, and the
+output pins sit on the quarter below it. The two plan banks, stacked a halo
+apart, take the west edge from the south corner to 87.3 um; the 92 symbol
+input, strobe and ``rst_sym_n`` pins sit between them and the report FIFO,
+from 89.3 to 98.0 um. ``clk_sym`` enters on the south edge 12.6 um from the
+south-west corner. The grid keeps its layers and pitches (M1 and M2 rails,
+M5 straps at 2.7 um, M8 and M9 mesh at 10.8 um fed at the M9 pins), and the
+placement density stays at 0.62.
+
+The clock trunk runs from the pin to the sinks' centroid as in section 5.3;
+in the smaller core it is shorter, and the insertion budget of that section
+stays.
+
+10.3 Spare cells
+----------------
+
+After global placement, ``flow/spares.tcl`` lays a cluster at each point of
+a grid of about 18 um (the pitch is stretched to divide the core: 18.63 x
+17.74 um), on the nearest row within half a pitch. Points over a macro or
+its keep-out with no row within reach get no cluster, so the north row of
+macros leaves 23 of the 70 points empty, and 47 clusters are laid. Each
+cluster sits in one row, with a site between cells, and holds:
+
+==================== ============================= =====
+Role                 Cell                          Count
+==================== ============================= =====
+``nand2_0``, ``_1``  ``NAND2x1_ASAP7_75t_R``       2
+``nor2_0``, ``_1``   ``NOR2x1_ASAP7_75t_R``        2
+``inv_0``, ``inv_1`` ``INVx1``, ``INVx2`` (RVT)    2
+``aoi22``            ``AOI22x1_ASAP7_75t_R``       1
+``oai22``            ``OAI22x1_ASAP7_75t_R``       1
+``ao22``             ``AO22x1_ASAP7_75t_R``        1
+``buf``              ``BUFx2_ASAP7_75t_R``         1
+``gate``             ``ICGx2_ASAP7_75t_L``         1
+``flop``             ``SDFHx1_ASAP7_75t_R``        1
+``tie``              ``TIELOx1_ASAP7_75t_R``       1
+==================== ============================= =====
+
+Cells are named ``spare_x<column>_y<row>_<role>``. Every input, the clock
+gate's test enable and clock and the flop's clock, scan enable and scan
+input among them, is tied low by the cluster's own tie cell, whose net is
+``dont_touch``; outputs are open. Gates and the tie cell are ``dont_touch``;
+the flop is not, since a ``dont_touch`` flop stops the tree builder, and it
+is on no chain. A spare flop is clocked through its cluster's gate: a metal
+change joins the gate's clock pin to the nearest ``clk_sym`` tree net and the
+gate's output to the flop, since the flow's gate clones reach only 16 um and
+metal cannot add a clone. The 47 clusters hold 564 spare cells and 47 tie
+cells, 1.3% of the cell count, 77 um2.
+
+The pool serves fixes of a few tens of gates and a few flops: each unit
+finds the clusters listed in the derivative's spare table (section 4 of
+its record) within 10 um of the middle 80% of its cells. A change the size
+of release 1.1 (128 selects at one register, 264 cells) stays an all-layer
+ECO, since no region holds that many spares within reach.
+
+The floorplan and scan check and the shift simulation know the spares by
+name: spare flops are left out of the chain counts when their clock, scan
+enable and scan input are tied low and their output is open, and fail
+otherwise (``make compact-spares-bad``).
+
+10.4 Decap
+----------
+
+``flow/decap.tcl`` runs on the globally routed and repaired database,
+before detailed routing. Static drop does not depend on capacitance, so the
+total is derived from the charge of the worst cycle as an estimate, not a
+signed-off figure: at the coefficient swap every coefficient register may
+change, and the cone from those registers to the next registers (the
+multipliers' partial products and the adder trees) switches in that cycle.
+Half of the cone's net capacitance is taken to switch, and the decap is
+sized to deliver that charge alone with a local droop of 10% of 0.7 V; the
+grid and the cells that do not switch come on top. A decap cell's
+capacitance is its fins times the gate capacitance of a fin, taken from
+``INVx1``'s input in the SS library.
+
+The cells (``DECAPx10``, ``x6`` and ``x4``, RVT) go into the free sites that
+placement and repair left, in regions of 20 um: each gap gets decap over at
+most half of its sites from its west end, so every region keeps at least
+half of its free sites for the post-route round, and a region's share of
+the total follows its free sites. No decap goes within 22 um of a macro's
+pin side (the 12 um channel and 10 um beyond) or into a gap under 30 um
+between two macros, where the 1,255 macro inputs take their hold cells.
+Decap stops at 64.5% placed utilization, which leaves 0.5% of the core
+below the floorplan check's 65% ceiling for the round's cells. The cells
+are placed FIRM, counted in the floorplan check's placed area, and the ECO
+scripts remove only ``FILLER`` cells. The free sites by region are reported
+before and after the post-route round, whose decap count must not change.
+
+10.5 Names
+----------
+
+The tree script names the buffers that it puts before a macro clock pin
+after the Tcl handle of the macro's instance, which holds a memory address,
+so two builds name them differently. ``flow/rename.tcl``, a derivative-only
+step after the tree, names each such buffer ``<macro instance>_clock_buffer_<stage>``
+and its output net ``<buffer>_net``, and fails if any name with an address
+is left. The releases keep the address names, since their tree script and
+stages stay as they are.
+
+10.6 Stages and releases
+------------------------
+
+The derivative runs the release stage scripts unchanged with its own
+settings. Where a derivative step edits a release stage's output, the
+release script runs in a side folder (``build/compact/gpl``, ``cts`` and
+``grt``) and the derivative step writes the stage database in
+``build/compact/flow``: spares after global placement, the renaming after
+the tree, decap after global routing. Every input of a release stage stays
+byte for byte as at release 1.1, so ``make signoff`` and ``make eco-signoff``
+rebuild releases 1.0.1 and 1.1 unchanged; ``scripts/release_stamps.sh``
+compares their content stamps at two commits. CI's flow slot runs the
+derivative's synthesis, placement with spares, the early check and the
+floorplan and scan check; the function groups stay as they are.

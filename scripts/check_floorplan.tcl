@@ -97,14 +97,15 @@ result utilization [expr {abs($utilization - [setting TARGET_UTIL]) <= [setting 
     [format "%.1f%% at the floorplan with %s um2 to come, target %s +- %s" \
          $utilization $allowance [setting TARGET_UTIL] [setting UTIL_TOLERANCE]]
 
-# The placed figure counts each cell's own area, fill aside, so it leaves out
+# The placed figure counts each cell's own area, fill aside and decap in,
+# so it leaves out
 # the overhang of bounding boxes past the core that the sign-off figure
 # includes. A placed or routed core above 65% is no longer routable with
 # margin on M2 to M7.
 set placed_area 0.0
 foreach inst [$placed getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER} || [string match FILLER* [$master getName]]} {
+    if {[string match FILLER* [$master getName]]} {
         continue
     }
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -331,11 +332,20 @@ proc from_scan_en {net} {
     return 0
 }
 
+# Spare cells (named spare_*) are left out of the scan counts here and
+# checked on their own below.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 set scan 0
 set plain 0
 set off_enable {}
 foreach inst [$placed getInsts] {
     set master [[$inst getMaster] getName]
+    if {[is_spare $inst]} {
+        continue
+    }
     if {[string match SDF* $master]} {
         incr scan
         if {![from_scan_en [[$inst findITerm SE] getNet]]} {
@@ -557,6 +567,95 @@ result chains [expr {[llength $mixed] == 0 && $traced == $chain_count}] \
     "chains by clock domain: [expr {[dict size $domain_chains] ? $domain_chains : "none"}][expr {[llength $mixed] ? ", first fault: [lindex $mixed 0]" : ""}]"
 result chains [expr {[llength $stage1_faults] == 0 && $stage1_count == $stage1_total}] \
     "$stage1_count of $stage1_total synchronizer first stages on a chain, each followed by its second stage[expr {[llength $stage1_faults] ? ", first fault: [lindex $stage1_faults 0]" : ""}]"
+
+# ----------------------------------------------------------------------------
+# Spares and decap
+# ----------------------------------------------------------------------------
+
+# A design with SPARES=1 must hold spare clusters: every spare input on a
+# net that one tie-low cell drives, spare outputs unloaded, gates
+# dont_touch, flops free of it and on no chain. Its decap (DECAP=1) must be
+# there and fixed. Without the settings, none of either may be there.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers [[$other getInst] getMaster]
+        }
+    }
+    return [expr {[llength $drivers] == 1 && [string match TIELO* [[lindex $drivers 0] getName]]
+                  && [llength [$net getBTerms]] == 0}]
+}
+
+set want_spares [expr {[info exists ::env(SPARES)] && $::env(SPARES)}]
+set want_decap [expr {[info exists ::env(DECAP)] && $::env(DECAP)}]
+set spare_cells 0
+set spare_flops 0
+set spare_gates 0
+set clusters {}
+set spare_faults {}
+set decap_cells 0
+set decap_loose {}
+foreach inst [$placed getInsts] {
+    set master [$inst getMaster]
+    if {[string match DECAP* [$master getName]]} {
+        incr decap_cells
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend decap_loose [$inst getName]
+        }
+    }
+    if {![is_spare $inst] || [string match TIE* [$master getName]]} {
+        continue
+    }
+    incr spare_cells
+    set cluster [$inst getName]
+    regexp {^(spare_x\d+_y\d+)_} [$inst getName] - cluster
+    dict set clusters $cluster 1
+    set is_flop [string match SDF* [$master getName]]
+    if {$is_flop} {
+        incr spare_flops
+        if {[dict exists $owner [$inst getName]]} {
+            lappend spare_faults "[$inst getName] is on chain [dict get $owner [$inst getName]]"
+        }
+        if {[$inst isDoNotTouch]} {
+            lappend spare_faults "flop [$inst getName] is dont_touch"
+        }
+    } elseif {![$inst isDoNotTouch]} {
+        lappend spare_faults "[$inst getName] is not dont_touch"
+    }
+    if {[string match ICG* [$master getName]]} {
+        incr spare_gates
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT" && ![tied_low $iterm]} {
+            lappend spare_faults "[$inst getName]/[$mterm getName] is not tied low"
+        }
+        if {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            lappend spare_faults "[$inst getName]/[$mterm getName] drives a load"
+        }
+    }
+}
+if {$want_spares} {
+    result spares [expr {$spare_cells > 0 && $spare_flops == [dict size $clusters]
+                         && $spare_gates == [dict size $clusters] && [llength $spare_faults] == 0}] \
+        "[dict size $clusters] clusters, $spare_cells cells, $spare_flops flops, $spare_gates clock gates, [llength $spare_faults] faults[expr {[llength $spare_faults] ? ", first: [lindex $spare_faults 0]" : ""}]"
+} else {
+    result spares [expr {$spare_cells == 0}] "$spare_cells spare cells, none expected"
+}
+if {$want_decap} {
+    result decap [expr {$decap_cells > 0 && [llength $decap_loose] == 0}] \
+        "$decap_cells decap cells, [llength $decap_loose] not fixed[expr {[llength $decap_loose] ? ", first [lindex $decap_loose 0]" : ""}]"
+} else {
+    result decap [expr {$decap_cells == 0}] "$decap_cells decap cells, none expected"
+}
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -283,6 +283,32 @@ def main():
         intended = {index: intended.get(index, []) for index in range(CHAIN_COUNT)}
 
     flops = {name for name, (master, _) in netlist.instances.items() if master.startswith("SDF")}
+
+    # Spare flops (named spare_*) stay outside the chains when their clock,
+    # scan enable and scan input are tied low and their output is unloaded.
+    loaded = {net for name, (master, pins) in netlist.instances.items()
+              for pin, nets in pins.items() if directions[master].get(pin) == "input" for net in nets}
+
+    def tied_low(nets):
+        return len(nets) == 1 and all(netlist.instances[driver][0].startswith("TIELO")
+                                      for driver, _ in drivers.get(nets[0], [])) \
+            and len(drivers.get(nets[0], [])) == 1
+
+    spares = set()
+    for name in sorted(flops):
+        if not name.startswith("spare_"):
+            continue
+        pins = netlist.instances[name][1]
+        untied = [pin for pin in ("CLK", "SE", "SI") if not tied_low(pins.get(pin, []))]
+        if pins.get("QN") and any(net in loaded for net in pins["QN"]):
+            untied.append("QN loaded")
+        if untied:
+            faults.append(f"spare flop {name} is not tied off: {', '.join(untied)}")
+        else:
+            spares.add(name)
+    flops -= spares
+    if spares:
+        print(f"trace: {len(spares)} spare flops tied off and left out")
     owner = {}
     expected = []
     for index in range(CHAIN_COUNT):
