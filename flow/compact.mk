@@ -124,14 +124,21 @@ $(C_OUT)/3_pdn.md5: FORCE $(C_OUT)/2_floorplan.md5
 $(C_OUT)/3_pdn.odb: $(C_OUT)/3_pdn.md5 $(C_OUT)/2_floorplan.odb
 	$(call run_c_stage,flow/pdn.tcl,3_pdn)
 
-# Global placement with scan in the side folder gpl, then the spares
-$(C_OUT)/4_1_gpl.md5: FORCE $(C_OUT)/3_pdn.md5
-	$(call update_stamp,flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl $(SCAN_SCRIPT) $(SDC_FILES) \
-	  $(COMMON_FILES) $(FLOW_HOME)/platforms/asap7/setRC.tcl,$(COMMON_VARS) $(PLACE_VARS) $(C_SPARE_VARS),$(C_OUT)/3_pdn.md5)
+# Global placement with scan in the side folder gpl, then the spares. Each
+# has a stamp of its own, so that a change of the spares keeps the
+# placement.
+$(C_OUT)/4_1_place.md5: FORCE $(C_OUT)/3_pdn.md5
+	$(call update_stamp,flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl $(SCAN_SCRIPT) $(SDC_FILES) \
+	  $(COMMON_FILES) $(FLOW_HOME)/platforms/asap7/setRC.tcl,$(COMMON_VARS) $(PLACE_VARS),$(C_OUT)/3_pdn.md5)
 
-$(C_OUT)/4_1_gpl.odb: $(C_OUT)/4_1_gpl.md5 $(C_OUT)/3_pdn.odb
+$(C)/gpl/4_1_gpl.odb: $(C_OUT)/4_1_place.md5 $(C_OUT)/3_pdn.odb
 	$(call side_folder,gpl,3_pdn.odb)
 	$(call run_c_stage,flow/place.tcl,4_1_gpl,FLOW_OUT=$(C)/gpl)
+
+$(C_OUT)/4_1_gpl.md5: FORCE $(C_OUT)/4_1_place.md5
+	$(call update_stamp,flow/spares.tcl $(COMMON_FILES),$(COMMON_VARS) $(C_SPARE_VARS),$(C_OUT)/4_1_place.md5)
+
+$(C_OUT)/4_1_gpl.odb: $(C_OUT)/4_1_gpl.md5 $(C)/gpl/4_1_gpl.odb
 	cp $(C)/gpl/reports/* $(C_OUT)/reports/
 	$(call run_c_stage,flow/spares.tcl,4_1_spares,STAGE_INPUT=$(C)/gpl/4_1_gpl.odb)
 
@@ -144,12 +151,17 @@ $(C_OUT)/4_2_place.odb: $(C_OUT)/4_2_place.md5 $(C_OUT)/4_1_gpl.odb
 
 # The tree in the side folder cts, then the renaming of its macro clock
 # buffers
-$(C_OUT)/5_1_cts.md5: FORCE $(C_OUT)/4_2_place.md5
-	$(call update_stamp,flow/cts.tcl flow/scan_enable.tcl flow/rename.tcl scripts/clock_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(CTS_VARS),$(C_OUT)/4_2_place.md5)
+$(C_OUT)/5_1_tree.md5: FORCE $(C_OUT)/4_2_place.md5
+	$(call update_stamp,flow/cts.tcl flow/scan_enable.tcl scripts/clock_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(CTS_VARS),$(C_OUT)/4_2_place.md5)
 
-$(C_OUT)/5_1_cts.odb: $(C_OUT)/5_1_cts.md5 $(C_OUT)/4_2_place.odb
+$(C)/cts/5_1_cts.odb: $(C_OUT)/5_1_tree.md5 $(C_OUT)/4_2_place.odb
 	$(call side_folder,cts,4_2_place.odb)
 	$(call run_c_stage,flow/cts.tcl,5_1_cts,FLOW_OUT=$(C)/cts)
+
+$(C_OUT)/5_1_cts.md5: FORCE $(C_OUT)/5_1_tree.md5
+	$(call update_stamp,flow/rename.tcl $(COMMON_FILES),$(COMMON_VARS),$(C_OUT)/5_1_tree.md5)
+
+$(C_OUT)/5_1_cts.odb: $(C_OUT)/5_1_cts.md5 $(C)/cts/5_1_cts.odb
 	cp $(C)/cts/reports/* $(C_OUT)/reports/ 2>/dev/null || true
 	$(call run_c_stage,flow/rename.tcl,5_1_rename,STAGE_INPUT=$(C)/cts/5_1_cts.odb)
 
@@ -161,12 +173,17 @@ $(C_OUT)/5_2_repair.odb: $(C_OUT)/5_2_repair.md5 $(C_OUT)/5_1_cts.odb
 	$(call run_c_stage,flow/repair_shift.tcl,5_2_repair)
 
 # Global route and its repair in the side folder grt, then the decap
-$(C_OUT)/5_3_grt.md5: FORCE $(C_OUT)/5_2_repair.md5
-	$(call update_stamp,flow/global_route.tcl flow/decap.tcl flow/sites.tcl scripts/clock_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(REPAIR_VARS) $(ROUTE_VARS) $(C_DECAP_VARS),$(C_OUT)/5_2_repair.md5)
+$(C_OUT)/5_3_route.md5: FORCE $(C_OUT)/5_2_repair.md5
+	$(call update_stamp,flow/global_route.tcl scripts/clock_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(REPAIR_VARS) $(ROUTE_VARS),$(C_OUT)/5_2_repair.md5)
 
-$(C_OUT)/5_3_grt.odb: $(C_OUT)/5_3_grt.md5 $(C_OUT)/5_2_repair.odb
+$(C)/grt/5_3_grt.odb: $(C_OUT)/5_3_route.md5 $(C_OUT)/5_2_repair.odb
 	$(call side_folder,grt,5_2_repair.odb)
 	$(call run_c_stage,flow/global_route.tcl,5_3_grt,FLOW_OUT=$(C)/grt)
+
+$(C_OUT)/5_3_grt.md5: FORCE $(C_OUT)/5_3_route.md5
+	$(call update_stamp,flow/decap.tcl flow/sites.tcl $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(C_DECAP_VARS),$(C_OUT)/5_3_route.md5)
+
+$(C_OUT)/5_3_grt.odb: $(C_OUT)/5_3_grt.md5 $(C)/grt/5_3_grt.odb
 	cp $(C)/grt/reports/* $(C_OUT)/reports/
 	$(call run_c_stage,flow/decap.tcl,5_3_decap,STAGE_INPUT=$(C)/grt/5_3_grt.odb)
 
@@ -270,16 +287,18 @@ compact-scripts: $(C_OUT)/6_final.odb $(ECO)/design.json
 	scripts/fourstate.sh $(ECO_SRC)/rtl $(C)/fourstate 2>&1 | tee $(C_LOGS)/fourstate.log
 	$(call run_c_stage,flow/spare_reach.tcl,spare_reach,STAGE_INPUT=$(C_OUT)/6_final.odb SPARE_REPORT=$(C_OUT)/reports/spare_reach.txt)
 
-# The spare checks must fail on a spare flop whose clock joins the tree:
-# the floorplan check and the chain trace both reject it.
+# The spare checks must fail on a spare flop whose clock joins clk_sym
+# around its cluster's gate: the floorplan check and the chain trace both
+# reject it.
 compact-spares-bad: $(C_OUT)/2_floorplan.odb $(C_OUT)/4_1_gpl.odb
 	rm -rf $(C_BAD)/spare
 	mkdir -p $(C_BAD)/spare
 	SOURCE_DB=$(C_OUT)/4_1_gpl.odb TARGET_DB=$(C_BAD)/spare/4_1_gpl.odb $(OPENROAD) tests/cases/clock_spare.tcl
-	if $(C_ENV) FLOORPLAN_DB=$(C_OUT)/2_floorplan.odb PLACED_DB=$(C_BAD)/spare/4_1_gpl.odb \
+	if $(C_ENV) DECAP=0 FLOORPLAN_DB=$(C_OUT)/2_floorplan.odb PLACED_DB=$(C_BAD)/spare/4_1_gpl.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(C_BAD)/spare/check_floorplan.log 2>&1; then \
 	  echo "check_floorplan passed a clocked spare flop"; exit 1; fi
-	grep -E '^FAIL +spares .*CLK is not tied low' $(C_BAD)/spare/check_floorplan.log
+	grep -E '^FAIL +spares ' $(C_BAD)/spare/check_floorplan.log
+	grep -E '^ +spare fault: spare_[^ ]+_flop/CLK is not tied off through spare_[^ ]+_gate' $(C_BAD)/spare/check_floorplan.log
 	$(call write_netlist,$(C_BAD)/spare/4_1_gpl.odb,$(C_BAD)/spare/4_1_gpl.v)
 	if scripts/scan_shift_sim.sh $(C_BAD)/spare/4_1_gpl.v $(C_BAD)/spare $(C_OUT)/reports/scan_chains.txt \
 	  > $(C_BAD)/spare/run.log 2>&1; then \
@@ -298,12 +317,13 @@ compact-decap-bad: $(C_OUT)/2_floorplan.odb $(C_OUT)/6_final.odb
 	grep -E '^FAIL +decap +[0-9]+ decap cells, 1 not fixed' $(C_BAD)/decap/check_floorplan.log
 	echo "check_floorplan rejected the loose decap cell as expected"
 
+# Decap comes after global routing, so none is expected at placement.
 # CI's flow slot: synthesis of the patched copy, the derivative's placement
 # with spares, the early sign-off check, the floorplan and scan check, the
 # SLVT ban, and the failing cases of the flow, floorplan, scan, SLVT and
 # spare checks
 compact-ci: $(C_OUT)/4_1_gpl.odb
-	$(C_MAKE) EARLY_CONFIG=signoff/$(DESIGN)_c.toml check-floorplan early check-flow-bad check-floorplan-bad \
+	$(C_MAKE) DECAP=0 EARLY_CONFIG=signoff/$(DESIGN)_c.toml check-floorplan early check-flow-bad check-floorplan-bad \
 	  scan-shift scan-shift-bad check-slvt
 	$(MAKE) --no-print-directory compact-spares-bad
 

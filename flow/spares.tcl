@@ -113,8 +113,12 @@ for {set row_index 0} {$row_index < $rows_of_grid} {incr row_index} {
 }
 
 # Every input pin of a cluster is tied low by the cluster's own tie cell,
-# the flop's clock too. Outputs stay unconnected, so the flop is outside the
-# chains and the tree, and the gate's clock pin waits for a metal change.
+# but for the flop's clock, which the cluster's clock gate drives on a net
+# of its own: with the gate's clock tied low the flop's clock is tied off,
+# and a metal change joins the gate's clock pin to a tree net. The tree
+# script clones every clock gate by the loads of its output, so the gate's
+# output must have a net. Other outputs stay unconnected, so the flop is
+# outside the chains and the tree.
 set created 0
 set spare_cells {}
 foreach {prefix row x} $clusters {
@@ -123,6 +127,7 @@ foreach {prefix row x} $clusters {
     [$tie findITerm L] connect $tie_net
     set y [[$row getBBox] yMin]
     set orient [$row getOrient]
+    set gclk_net [odb::dbNet_create $block ${prefix}_gclk]
     set cells [list $tie]
     foreach {role master_name} $contents {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$role]
@@ -131,14 +136,19 @@ foreach {prefix row x} $clusters {
             if {[$mterm getSigType] in {POWER GROUND}} {
                 continue
             }
-            if {[$mterm getIoType] eq "INPUT"} {
+            if {$role eq "flop" && [$mterm getName] eq "CLK"} {
+                $iterm connect $gclk_net
+            } elseif {$role eq "gate" && [$mterm getName] eq "GCLK"} {
+                $iterm connect $gclk_net
+            } elseif {[$mterm getIoType] eq "INPUT"} {
                 $iterm connect $tie_net
             }
         }
         lappend cells $inst
     }
-    # The tie net is held once every pin is on it.
+    # The nets are held once every pin is on them.
     $tie_net setDoNotTouch 1
+    $gclk_net setDoNotTouch 1
     foreach inst $cells {
         $inst setOrient $orient
         $inst setLocation $x $y

@@ -591,6 +591,23 @@ proc tied_low {iterm} {
                   && [llength [$net getBTerms]] == 0}]
 }
 
+# A spare flop's clock is tied off through its cluster's clock gate: the
+# gate drives it alone, and the gate's clock is tied low.
+proc gated_off {iterm cluster} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set gate [$other getInst]
+            return [expr {[$gate getName] eq "${cluster}_gate" && [[$other getMTerm] getName] eq "GCLK"
+                          && [tied_low [$gate findITerm CLK]]}]
+        }
+    }
+    return 0
+}
+
 set want_spares [expr {[info exists ::env(SPARES)] && $::env(SPARES)}]
 set want_decap [expr {[info exists ::env(DECAP)] && $::env(DECAP)}]
 set spare_cells 0
@@ -635,11 +652,21 @@ foreach inst [$placed getInsts] {
         if {[$mterm getSigType] in {POWER GROUND}} {
             continue
         }
-        if {[$mterm getIoType] eq "INPUT" && ![tied_low $iterm]} {
-            lappend spare_faults "[$inst getName]/[$mterm getName] is not tied low"
+        set pin_name [$mterm getName]
+        if {$is_flop && $pin_name eq "CLK"} {
+            if {![gated_off $iterm $cluster]} {
+                lappend spare_faults "[$inst getName]/CLK is not tied off through ${cluster}_gate"
+            }
+        } elseif {[$mterm getIoType] eq "INPUT" && ![tied_low $iterm]} {
+            lappend spare_faults "[$inst getName]/$pin_name is not tied low"
         }
-        if {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-            lappend spare_faults "[$inst getName]/[$mterm getName] drives a load"
+        if {[string match ICG* [$master getName]] && $pin_name eq "GCLK"} {
+            set loads [expr {[$iterm getNet] eq "NULL" ? {} : [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]}]
+            if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] ne "${cluster}_flop"} {
+                lappend spare_faults "[$inst getName]/GCLK drives other than ${cluster}_flop"
+            }
+        } elseif {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            lappend spare_faults "[$inst getName]/$pin_name drives a load"
         }
     }
 }
@@ -647,6 +674,9 @@ if {$want_spares} {
     result spares [expr {$spare_cells > 0 && $spare_flops == [dict size $clusters]
                          && $spare_gates == [dict size $clusters] && [llength $spare_faults] == 0}] \
         "[dict size $clusters] clusters, $spare_cells cells, $spare_flops flops, $spare_gates clock gates, [llength $spare_faults] faults[expr {[llength $spare_faults] ? ", first: [lindex $spare_faults 0]" : ""}]"
+    foreach fault $spare_faults {
+        puts "     spare fault: $fault"
+    }
 } else {
     result spares [expr {$spare_cells == 0}] "$spare_cells spare cells, none expected"
 }

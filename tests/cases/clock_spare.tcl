@@ -13,6 +13,7 @@ set clock [[$block findBTerm clk_sym] getNet]
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
         set pin [$inst findITerm CLK]
+        [$pin getNet] setDoNotTouch 0
         $pin disconnect
         $pin connect $clock
         puts "joined [$inst getName]/CLK to [$clock getName]"

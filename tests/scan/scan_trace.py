@@ -284,8 +284,9 @@ def main():
 
     flops = {name for name, (master, _) in netlist.instances.items() if master.startswith("SDF")}
 
-    # Spare flops (named spare_*) stay outside the chains when their clock,
-    # scan enable and scan input are tied low and their output is unloaded.
+    # Spare flops (named spare_*) stay outside the chains when their scan
+    # enable and scan input are tied low, their clock comes from a clock gate
+    # whose clock is tied low, and their output is unloaded.
     loaded = {net for name, (master, pins) in netlist.instances.items()
               for pin, nets in pins.items() if directions[master].get(pin) == "input" for net in nets}
 
@@ -294,12 +295,22 @@ def main():
                                       for driver, _ in drivers.get(nets[0], [])) \
             and len(drivers.get(nets[0], [])) == 1
 
+    def gated_off(nets):
+        """Driven by a clock gate alone, whose clock is tied low."""
+        sources = drivers.get(nets[0], []) if len(nets) == 1 else []
+        if len(sources) != 1 or sources[0][1] != "GCLK":
+            return False
+        gate_master, gate_pins = netlist.instances[sources[0][0]]
+        return gate_master.startswith("ICG") and tied_low(gate_pins.get("CLK", []))
+
     spares = set()
     for name in sorted(flops):
         if not name.startswith("spare_"):
             continue
         pins = netlist.instances[name][1]
-        untied = [pin for pin in ("CLK", "SE", "SI") if not tied_low(pins.get(pin, []))]
+        untied = [pin for pin in ("SE", "SI") if not tied_low(pins.get(pin, []))]
+        if not gated_off(pins.get("CLK", [])):
+            untied.insert(0, "CLK")
         if pins.get("QN") and any(net in loaded for net in pins["QN"]):
             untied.append("QN loaded")
         if untied:
