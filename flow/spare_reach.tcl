@@ -4,7 +4,9 @@
 
 # Reads STAGE_INPUT and writes SPARE_REPORT: what each cluster holds, and for
 # each unit the clusters inside the box that holds the middle 80% of its
-# cells in x and in y, widened by SPARE_REACH um, with their gates and flops.
+# named cells in x and in y, widened by SPARE_REACH um, with their gates and
+# flops. Synthesis keeps the names of registers and clock gates only, so a
+# unit's box is that of its registers.
 
 source flow/common.tcl
 
@@ -57,8 +59,8 @@ dict for {cluster cells} $clusters {
 }
 
 puts $report ""
-puts $report "# Spares within reach of each unit: clusters inside the box of the middle 80% of its cells, widened by $::env(SPARE_REACH) um"
-puts $report [format "%-22s %6s %-31s %8s %6s %6s %6s" unit cells box_um clusters gates flops gates_clk]
+puts $report "# Spares within reach of each unit: clusters inside the box of the middle 80% of its registers, widened by $::env(SPARE_REACH) um"
+puts $report [format "%-22s %9s %-31s %8s %6s %6s %6s" unit registers box_um clusters gates flops gates_clk]
 foreach unit [lsort [dict keys $xs]] {
     set x1 [expr {[percentile [dict get $xs $unit] 0.1] - $reach}]
     set x2 [expr {[percentile [dict get $xs $unit] 0.9] + $reach}]
@@ -85,7 +87,7 @@ foreach unit [lsort [dict keys $xs]] {
             }
         }
     }
-    puts $report [format "%-22s %6d %-31s %8d %6d %6d %6d" $unit [llength [dict get $xs $unit]] \
+    puts $report [format "%-22s %9d %-31s %8d %6d %6d %6d" $unit [llength [dict get $xs $unit]] \
         [format "%.0f,%.0f-%.0f,%.0f" [um $x1] [um $y1] [um $x2] [um $y2]] $found $gates $flops $clock_gates]
     if {$found == 0} {
         puts "spare_reach: no cluster within reach of $unit"
