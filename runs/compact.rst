@@ -212,6 +212,50 @@ layout is ``doc/compact_layout.png``, and ``doc/compact_marked.png``
 (``flow/layout_marked.py``) marks the 611 spare cells in red and the 1,135
 decap cells in blue.
 
+6 Sign-off of K1
+================
+
+``make compact-signoff SIGNOFF_FLAGS=--record`` wrote and checked the views
+(every model pair of the five at most 0.01 ps optimistic, the LEF check
+passed, and both failing cases of the model check rejected), ran the
+project's scripts and then the sign-off command with
+``signoff/grapnel_mod_c.toml``, in 9,199 s while the release build shared
+the machine::
+
+    SIGNOFF PASS grapnel_mod_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The project's scripts on the final database passed: the shift simulation
+(``SCAN PASS 16 chains, 2635 bits compared in 532 cycles``, with 47 spare
+flops left out), the clock report (``PASS insertion clk_sym 318.6 ps``,
+``PASS skew clk_sym 51.1 ps``), the floorplan and scan check (every line
+PASS, 64.5% placed utilization with decap, ``PASS spares 47 clusters, 564
+cells, 47 flops, 47 clock gates, 0 faults``, ``PASS decap 1135 decap cells,
+0 not fixed``), the SLVT ban on the synthesized and final netlists and all
+12 checkpoints, the four-state run of release 1.1's sources, and the
+failing cases of the spare and decap checks. ``runs/signoff.csv`` holds the
+16 recorded figures of ``grapnel_mod_c``. The worst path of each mode and
+corner, from the sign-off command on extracted wires with 5% OCV, is given
+in the following table.
+
+========== ====== ========= =============================================== ==================================================
+Mode       Corner Slack     Start                                           End
+========== ====== ========= =============================================== ==================================================
+func       SS     +25.7 ps  ``plan_ring_addr[1]``                           ``reg_ack_rdata[5]`` (D)
+func       TT     +311.4 ps ``rst_sym``                                     ``u_coef_bank0`` ``wd_in[120]``
+func       FF     +418.8 ps ``sf_strobe``                                   ``u_dwell_sequencer.strobe_pin`` (D)
+scan_shift SS     +6,197.8  ``rpt_valid``                                   ``rpt_ready`` (D)
+hold, both SS     +23.1 ps  ``scan_in[14]``                                 ``g_slot[7].data[37]`` (SI)
+hold, both TT     +17.8 ps  ``scan_in[14]``                                 ``g_slot[7].data[37]`` (SI)
+hold, both FF     +10.3 ps  ``final_sum[3]...rows_in[10]``                  ``u_farrow.component[0].scale_carry[...]``
+========== ====== ========= =============================================== ==================================================
+
+The worst setup path is the ring read data register, as in release 1.0.1,
+and the flow's own report after the post-route round lists the
+accumulators' write data next (``u_accum_h`` ``wd_in[54]`` +26.7 ps). The
+three mutants that survive are release 1.1's (the H marks of the
+prefilter, the H framer's leftover flag and the sweep's end compare), and
+the five planted faults were caught.
+
 7 Release stages unchanged
 ==========================
 
@@ -244,3 +288,94 @@ finds it (run when HEAD was f6263da)::
 The ten are the tree stage and the stamps that chain from it. The releases were
 not rebuilt in this job. They keep the two address-named macro clock
 buffers, as listed in the ECO record, section 7.
+
+8 Release build, K2
+===================
+
+Release 2.0 is built from commit 1ade66e. A clean clone of it, with an
+empty ``build/``, runs ``make compact-signoff SIGNOFF_FLAGS=--release``,
+started at 15:39 on 2026-12-24 beside K1's routing. Its stages repeated
+K1's: the global route and decap logs and reports are equal line for
+line, the renaming mapped other addresses to the same names, the
+post-route round met DRT-1231 on the same pin and retried, and the final
+netlists, with and without supplies, and the final DEF are byte for byte
+equal to K1's (the GDS differs in its header's date only)::
+
+    md5 6b7633c6790255cd927492f7dae08711  build/compact/flow/6_final.v (K1 and K2)
+
+Its views and model checks passed, and the sign-off command had passed
+every check up to the planted faults, which were still running when this
+was written.
+
+9 CI
+====
+
+CI's flow slot runs the derivative (``make compact-ci``): synthesis of the
+patched copy, the derivative's placement with spares, ``signoff run
+--early`` with ``signoff/grapnel_mod_c.toml``, the floorplan and scan check,
+the shift simulation and the SLVT ban, each with its failing case, and
+``make compact-spares-bad``; decap is not yet placed there, so the check
+expects none. The function groups are unchanged. On the development
+folder, with the placement already built, the slot's checks took 574 s; the
+placement itself took 1,092 s for global placement and 14 s for the spares
+in K1, and the patched copy's synthesis 72 s. A timed CI on a clean clone was not run in this job, so the slot's time
+on a clean clone is an estimate of about 30 minutes, not a measurement.
+
+10 Release 1.1 against release 2.0
+==================================
+
+The figures of release 1.1 are those of its build E5 (the ECO record,
+sections 5 and 8); those of release 2.0 are K1's, from the sign-off command
+unless named otherwise.
+
+===================================== ================================= =================================
+Figure                                Release 1.1 (E5)                  Release 2.0 (K1)
+===================================== ================================= =================================
+Die area                              29,719 um2                        24,498 um2
+Core                                  205.740 x 137.160 um              186.300 x 124.200 um
+Core area                             28,219 um2                        23,138 um2
+Utilization, sign-off                 not recorded                      63.6%
+Placed utilization, own check         51.9% (release 1.0.1 rebuild)     64.5%, decap included
+Setup, func, SS / TT / FF             +21.4 / +329.3 / +411.3 ps        +25.7 / +311.4 / +418.8 ps
+Setup, scan_shift, SS / TT / FF       +6,386.1 / +6,571.0 / +6,669.4 ps +6,197.8 / +6,447.0 / +6,581.6 ps
+Hold, both modes, SS / TT / FF        +30.3 / +18.5 / +6.5 ps           +23.1 / +17.8 / +10.3 ps
+clk_sym insertion, skew at SS (own)   310.7, 53.9 ps                    318.6, 51.1 ps
+Wire length                           356,387 um                        357,556 um
+Static IR drop, worst rail            0.84%                             0.82%
+Power at the workload                 61.08 mW                          60.97 mW
+Cell area (sign-off)                  6,985 um2                         7,020 um2
+Synthesized cells                     47,462                            47,462
+Spare cells                           0                                 611 in 47 clusters
+Decap cells                           0                                 1,135, 207.7 um2
+===================================== ================================= =================================
+
+The smaller die costs no timing: setup at SS is 4.3 ps better and hold at
+FF 3.8 ps better. The worst setup paths of release 1.1 ran through its
+ECO's selects; the derivative synthesizes the patched RTL and places it as
+a whole, and its worst path is the ring read data register. The wire length is
+the same within 0.3%, the die has 17.6% less area, and the drop stays
+under 1% with two M9 strap pairs fewer.
+
+11 Not checked, and open
+========================
+
+* The decap total is an estimate from the swap cycle's charge, not a
+  signed-off figure, and the 65% ceiling allowed 3.5 pF of the 98.8 pF it
+  asks for. Static drop, which the sign-off command judges, does not
+  depend on it. No dynamic drop was analyzed.
+* The decap report names the wrong bound (section 4): the utilization
+  limit bound, not the site budget.
+* The spare pool was not exercised by a metal-only change in this job, and
+  no check proves that a change routes on metal alone. The spare table
+  counts cells within reach by placement boxes, not by routed distance.
+* A spare flop needs its cluster's clock gate joined to a ``clk_sym`` tree
+  net; the skew that such a branch adds was not analyzed.
+* The congestion map reads the GUI's heat map of the route stage's global
+  route; the adder trees are located by their 128 output registers only.
+* The post-route round's detailed routing met DRT-1231 on
+  ``coef_ring_wdata[105]`` (SI) in both K1 and K2, as in the release, and
+  the retry rerouted that net.
+* Everything that release 1.1 lists as open stays open: the bench's
+  predicted landing edge of ring writes, the three-beam mid-sweep case,
+  ``scan_en`` held at 0 in the proofs, and the three surviving mutants. The
+  releases keep their address-named macro clock buffers.

@@ -31,6 +31,9 @@ E1     2     ECO route  -5.5     -        -         -        -     -         rel
 E2     2     sign-off   -7.5     -0.014   +8.0      0        0     6,985     release 1.1 ECO, selects
 E4     2     sign-off   +21.4    0        +6.5      0        0     6,985     release 1.1 ECO, SIGNOFF PASS
 E5     2     sign-off   +21.4    0        +6.5      0        0     6,985     clean build, release 1.1
+K0     2     placement  +34.0    0        -         0        -     -         derivative, outline only
+K1     2     sign-off   +25.7    0        +10.3     0        0     7,020     derivative, release 2.0
+K2     2     sign-off   +25.7    0        -         0        -     7,020     clean build, release 2.0
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -47,3 +50,9 @@ the release 1.1 ECO on a rebuild of release 1.0.1, recorded in
 its hold round stopped, and E2 ran the sign-off command without the bench
 groups. E3 was stopped after routing. E5 is the clean build of release 1.1
 (``runs/eco.rst``, section 8).
+
+The K runs are the release 2.0 derivative ``grapnel_mod_c`` in its 460-row
+outline, recorded in ``runs/compact.rst``: K0 placed release 1.1's netlist
+in the new outline without spares, K1 is the development run, and K2 the
+release build from a clean clone, whose netlist equals K1's; its sign-off
+figures are given in its record.

@@ -17,7 +17,16 @@ and the plan banks at the south end of the west edge.
 
 ## Status
 
-The block is signed off in two releases. Release 1.1 is commit 87a84c4:
+Release 2.0 is the compact derivative `grapnel_mod_c`: release 1.1's
+function in a die of 190.620 x 128.520 um (24,499 um2, 17.6% less than
+release 1.0), with spare cells and decap in its base layers. The development run K1 (`runs/compact.rst`) gave **SIGNOFF PASS
+grapnel_mod_c** (29 checks passed, 5 not applicable) with every project
+script passing; the release build K2 of commit 1ade66e from a clean clone
+is described in the Release 2.0 section.
+Its figures and what stays open are in the Release 2.0 section below; the
+figures of the table in this section are those of release 1.0.1.
+
+The block is also signed off in two earlier releases. Release 1.1 is commit 87a84c4:
 run E5 in `runs/runs.rst`, a clean clone of that commit built from an empty
 `build/` by `make eco-signoff SIGNOFF_FLAGS=--release`, gave **SIGNOFF
 PASS** (31 checks passed, 3 not applicable) with the release bars on the
@@ -67,7 +76,8 @@ conservative for that reason.
 
 Closed: every target above, the hand-off views with a max and a min timing
 model for each mode and corner and their check, the planted faults, and
-releases 1.0, 1.0.1 and 1.1 (the `FREEZE` ECO below).
+releases 1.0, 1.0.1 and 1.1 (the `FREEZE` ECO below), and the derivative of
+release 2.0 (development run K1 signed off, the release build as given in its section).
 Open: nothing is pending in `signoff/pending`. The DRC deck of the command
 checks 66 of the die's 330 windows, and timing through the SRAMs rests on
 typical-only views. What the model check leaves out is listed in
@@ -76,6 +86,67 @@ typical-only views. What the model check leaves out is listed in
 are named after a memory address, so their names differ between builds.
 
 ## Releases
+
+### Release 2.0
+
+Release 2.0 is the compact derivative `grapnel_mod_c`, for the gateway chip
+that carries four slices: release 1.1's function (the frozen RTL with
+`eco/rtl.patch`, `TAPS` = 2, `ID` version 2, synthesized by the release
+script) in a core of 186.300 x 124.200 um and a die of 190.620 x 128.520 um
+(24,499 um2, 17.6% less than release 1.0), from 65% starting utilization,
+with 47 spare clusters (611 cells) and 1,135 decap cells in its base layers
+for metal-only changes. Clocks, modes, port budgets, pin edges, latency,
+the 16 chains, the insertion and skew limits, the drop limit, the layers
+and the ban on SLVT cells are unchanged. The plan is section 10 of
+`doc/plan.rst`, the review's cases R18 to R22 are in section 6 of
+`doc/design_review.rst`, the runs are recorded in `runs/compact.rst`, and
+the datasheet's section 11 gives its outline, pins, clock latencies,
+chains, spares and decap. Its rules are `flow/compact.mk`, its build folder
+`build/compact`, and its sign-off configuration `signoff/grapnel_mod_c.toml`
+with the locked `signoff/grapnel_mod_c.limits.toml` (the base limits with a
+die area of at most 24,500 um2).
+
+The development run K1 gave `SIGNOFF PASS grapnel_mod_c: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record` with
+`make compact-signoff SIGNOFF_FLAGS=--record`, and every project script
+passed on it. The release build K2 is a clean clone of commit 1ade66e
+with an empty `build/`, running `make compact-signoff SIGNOFF_FLAGS=--release`;
+it repeated K1 through the final stage with equal netlists and DEF (the
+renaming holds), and had passed every sign-off check up to the planted
+faults when this was written, with the faults still running. The figures
+of the following table come from K1 (`runs/compact.rst`, sections 6 and
+10).
+
+| Figure                                   | Limit or goal        | Release 1.1 (E5)   | Release 2.0 (K1)       |
+|------------------------------------------|----------------------|--------------------|------------------------|
+| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 29 passed (5 not applicable) |
+| Die area                                 | at most 24,500 um2 (2.0) | 29,719 um2     | 24,498 um2             |
+| Placed utilization with decap            | at most 65%          | 51.9%              | 64.5%                  |
+| `clk_sym` setup at SS, `func`            | met                  | +21.4 ps           | +25.7 ps               |
+| Hold at FF, both modes                   | met                  | +6.5 ps            | +10.3 ps               |
+| `clk_sym` insertion, skew at SS          | 350 ps, 80 ps        | 310.7 ps, 53.9 ps  | 318.6 ps, 51.1 ps      |
+| Static IR drop, worst rail               | 3%                   | 0.84%              | 0.82%                  |
+| Power at the workload                    | -                    | 61.08 mW           | 60.97 mW               |
+| Wire length                              | -                    | 356,387 um         | 357,556 um             |
+| Longest scan chain, shift simulation     | 404, every bit       | 404, pass          | 404, pass, spares left out |
+| Spare cells, decap cells                 | -                    | none               | 611 in 47 clusters, 1,135 |
+| Timing models                            | at most 5 ps optimistic | 0.01 ps         | 0.01 ps                |
+| Planted faults                           | each caught          | 5 of 5             | 5 of 5                 |
+
+![Compact derivative with spares and decap](doc/compact_marked.png)
+
+The picture marks the 611 spare cells in red and the 1,135 decap cells in
+blue on the routed derivative of run K1 (`flow/layout_marked.py`);
+`doc/compact_layout.png` is the plain layout and `doc/compact_congestion.png`
+the congestion map of its global route (`make compact-map-grt`, scaled to
+1200 pixels with ImageMagick).
+
+What stays open in release 2.0 is listed in `runs/compact.rst`, section 9.
+Releases 1.0.1 and 1.1 were not rebuilt in this job: their stage inputs are
+byte for byte those of commit 87a84c4, which `make release-stamps`
+(`scripts/release_stamps.sh`) shows by building the content stamps of all
+18 release stages at both commits (section 8 of the record), and they keep
+the two address-named clock buffers, which only the derivative renames.
 
 ### Release 1.1
 
@@ -174,10 +245,16 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the flow through global placement with its own checks,
-`signoff run --early` on the placed database, the floorplan and scan chain
-check, the scan shift simulation, the four-state simulation and the no-SLVT
-check, each with a case that must fail. The bench, coverage and mutant
+checks on the RTL, and in its flow slot the release 2.0 derivative
+(`make compact-ci`): the synthesis of release 1.1's patched copy, the
+derivative's flow through global placement with its spares,
+`signoff run --early` with `signoff/grapnel_mod_c.toml`, the floorplan,
+scan chain and spare check, the scan shift simulation and the no-SLVT
+check, then the four-state simulation, each with a case that must fail.
+The flow slot was not timed on a clean clone in the release 2.0 job: its
+checks took 574 s on the development folder with the placement built, and
+the placement 1,092 s of global placement, so the slot is estimated at about
+30 minutes, against 13 minutes before. The bench, coverage and mutant
 groups run on the release and then, in the same slot, on the patched copy
 of release 1.1 with `signoff/grapnel_mod_eco.toml`. The groups run beside
 the flow, at pinned thread counts of 3, 3 and 4 for bench, coverage and
@@ -185,6 +262,20 @@ mutants and 4 for the flow. CI passed it on commit 87a84c4, release 1.1,
 in 800 s (13.3 minutes); a clean clone of commit 4e70353 took 806 s while
 an 8-thread routing run shared the machine. Commit 703d049, without the
 release 1.1 groups, took 776 s.
+
+`make compact-signoff` builds release 2.0, the derivative, from a clean
+checkout in `build/compact`: synthesis of the patched copy, the release
+stages with the derivative's outline, its own stages for spares, the
+renaming of the macro clock buffers, decap and the free-site reports, the
+post-route round with the decap count checked, fill and GDS; then its
+views with their checks, the project's scripts (shift simulation with the
+spares left out, clock report, floorplan, scan, spare and decap check,
+no-SLVT, four-state, spare table), the failing cases of the spare and
+decap checks, and the sign-off command with `signoff/grapnel_mod_c.toml`
+(`SIGNOFF_FLAGS` as below). `make compact-map` and `make compact-map-grt`
+write congestion maps of the placed and globally routed derivative (they
+need the GUI, run off screen), and `make release-stamps` compares the
+content stamps of every release stage with those of release 1.1.
 
 `make signoff` builds everything from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan and the scan enable tree, clock
@@ -232,6 +323,9 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 - `doc/integration.rst`: the integration datasheet, with pins, supplies,
   clock latencies at three corners, budgets, resets, scan chains, power and
   the hand-off views.
-- `doc/plan.rst`, section 8: the outline and RTL freeze.
+- `doc/plan.rst`, section 8: the outline and RTL freeze; section 10: the
+  release 2.0 derivative.
+- `runs/compact.rst`: the record of the derivative, with the comparison of
+  releases 1.1 and 2.0.
 - `runs/`: the table of runs and the records of runs that decided something,
   with `runs/signoff.csv` holding the recorded sign-off figures.
