@@ -305,7 +305,9 @@ equal to K1's (the GDS differs in its header's date only)::
 
 Its views and model checks passed, and the sign-off command had passed
 every check up to the planted faults, which were still running when this
-was written.
+was written. Its timing tables (the command's ``sta.tsv`` of each mode and
+corner) equal K1's line for line once the folder names are taken out, so
+its slacks are K1's.
 
 9 CI
 ====
