@@ -377,6 +377,10 @@ under 1% with two M9 strap pairs fewer.
 * The post-route round's detailed routing met DRT-1231 on
   ``coef_ring_wdata[105]`` (SI) in both K1 and K2, as in the release, and
   the retry rerouted that net.
+* CI was not timed on a clean clone (section 9); its flow slot is
+  estimated at about 30 minutes.
+* The decap stage's share of each region follows the free sites; the hold
+  round's need by region was not used to set it.
 * Everything that release 1.1 lists as open stays open: the bench's
   predicted landing edge of ring writes, the three-beam mid-sweep case,
   ``scan_en`` held at 0 in the proofs, and the three surviving mutants. The
