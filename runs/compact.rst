@@ -303,11 +303,22 @@ equal to K1's (the GDS differs in its header's date only)::
 
     md5 6b7633c6790255cd927492f7dae08711  build/compact/flow/6_final.v (K1 and K2)
 
-Its views and model checks passed, and the sign-off command had passed
-every check up to the planted faults, which were still running when this
-was written. Its timing tables (the command's ``sta.tsv`` of each mode and
-corner) equal K1's line for line once the folder names are taken out, so
-its slacks are K1's.
+Its views, model checks and project scripts passed, and it took 20,649 s
+in all, sharing the machine with K1 throughout. Its timing tables (the
+command's ``sta.tsv`` of each mode and corner) equal K1's line for line
+once the folder names are taken out. The sign-off command ended::
+
+    error run: runs/signoff.csv has no row for grapnel_mod_c: run once with --record, and commit it
+    SIGNOFF FAIL grapnel_mod_c (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Its printed figures equal those that K1 recorded (setup 0.025715 ns, hold
+0.010257 ns, 60.966 mW, 357,560 um of wire, 7,019.9 um2 of cells). The
+failure is the order of the work: K1's ``--record`` renewed
+``runs/signoff.csv`` after commit 1ade66e, in commit 517c65f. ``lock`` was
+not applicable because a clean clone has no lock beside it. Release 2.0 is
+therefore not signed off on a release build: a clean build of a commit
+that holds the recorded figures remains to be run, and the issue stays
+open for it.
 
 9 CI
 ====

@@ -33,7 +33,7 @@ E4     2     sign-off   +21.4    0        +6.5      0        0     6,985     rel
 E5     2     sign-off   +21.4    0        +6.5      0        0     6,985     clean build, release 1.1
 K0     2     placement  +34.0    0        -         0        -     -         derivative, outline only
 K1     2     sign-off   +25.7    0        +10.3     0        0     7,020     derivative, release 2.0
-K2     2     sign-off   +25.7    0        +10.3     0        0     7,020     clean build, release 2.0
+K2     2     sign-off   +25.7    0        +10.3     0        0     7,020     clean build, FAIL on record
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the

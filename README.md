@@ -21,8 +21,11 @@ Release 2.0 is the compact derivative `grapnel_mod_c`: release 1.1's
 function in a die of 190.620 x 128.520 um (24,499 um2, 17.6% less than
 release 1.0), with spare cells and decap in its base layers. The development run K1 (`runs/compact.rst`) gave **SIGNOFF PASS
 grapnel_mod_c** (29 checks passed, 5 not applicable) with every project
-script passing; the release build K2 of commit 1ade66e from a clean clone
-is described in the Release 2.0 section.
+script passing. Release 2.0 is **not yet signed off on a release build**:
+the clean build K2 of commit 1ade66e gave `SIGNOFF FAIL` with `record` as
+its only failed check, because `runs/signoff.csv` got its `grapnel_mod_c`
+rows from K1 only after that commit; its other 28 checks passed with
+figures equal to K1's.
 Its figures and what stays open are in the Release 2.0 section below; the
 figures of the table in this section are those of release 1.0.1.
 
@@ -77,7 +80,10 @@ conservative for that reason.
 Closed: every target above, the hand-off views with a max and a min timing
 model for each mode and corner and their check, the planted faults, and
 releases 1.0, 1.0.1 and 1.1 (the `FREEZE` ECO below), and the derivative of
-release 2.0 (development run K1 signed off, the release build as given in its section).
+release 2.0's development run K1.
+Open for release 2.0: a release build that passes `record`, from a commit
+that holds the recorded figures (see the Release 2.0 section), and a CI
+timing on a clean clone.
 Open: nothing is pending in `signoff/pending`. The DRC deck of the command
 checks 66 of the die's 330 windows, and timing through the SRAMs rests on
 typical-only views. What the model check leaves out is listed in
@@ -108,18 +114,26 @@ die area of at most 24,500 um2).
 
 The development run K1 gave `SIGNOFF PASS grapnel_mod_c: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, record` with
-`make compact-signoff SIGNOFF_FLAGS=--record`, and every project script
-passed on it. The release build K2 is a clean clone of commit 1ade66e
-with an empty `build/`, running `make compact-signoff SIGNOFF_FLAGS=--release`;
-it repeated K1 through the final stage with equal netlists and DEF (the
-renaming holds), and had passed every sign-off check up to the planted
-faults when this was written, with the faults still running. The figures
-of the following table come from K1 (`runs/compact.rst`, sections 6 and
-10).
+`make compact-signoff SIGNOFF_FLAGS=--record` (9,199 s), and every project
+script passed on it. The release build K2 is a clean clone of commit
+1ade66e with an empty `build/`, which ran
+`make compact-signoff SIGNOFF_FLAGS=--release` in 20,649 s beside K1. It
+repeated K1 through the final stage with byte-for-byte equal netlists and
+DEF (the renaming holds), its views, model checks and project scripts
+passed, and the sign-off command ended with
+`SIGNOFF FAIL grapnel_mod_c (not signed off): 28 passed; failed: record;
+not applicable: lock, frozen, antenna, rebuilt, levels`. The only failure
+is `runs/signoff.csv has no row for grapnel_mod_c`: the recorded figures
+came from K1 and were committed after 1ade66e (commit 517c65f), and K2's
+figures equal them. `lock` was not applicable because the clean clone has
+no lock beside it. So release 2.0 is not yet signed off on a release build:
+a clean build of a commit that holds the record is what remains. The
+figures of the following table come from K1 (`runs/compact.rst`, sections
+6 and 10).
 
 | Figure                                   | Limit or goal        | Release 1.1 (E5)   | Release 2.0 (K1)       |
 |------------------------------------------|----------------------|--------------------|------------------------|
-| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 29 passed (5 not applicable) |
+| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 31 passed | K1: SIGNOFF PASS, 29 passed; K2 release build: FAIL on `record` only |
 | Die area                                 | at most 24,500 um2 (2.0) | 29,719 um2     | 24,498 um2             |
 | Placed utilization with decap            | at most 65%          | 51.9%              | 64.5%                  |
 | `clk_sym` setup at SS, `func`            | met                  | +21.4 ps           | +25.7 ps               |
