@@ -155,11 +155,11 @@ blue on the routed derivative of run K1 (`flow/layout_marked.py`);
 the congestion map of its global route (`make compact-map-grt`, scaled to
 1200 pixels with ImageMagick).
 
-What stays open in release 2.0 is listed in `runs/compact.rst`, section 9.
+What stays open in release 2.0 is listed in `runs/compact.rst`, section 11.
 Releases 1.0.1 and 1.1 were not rebuilt in this job: their stage inputs are
 byte for byte those of commit 87a84c4, which `make release-stamps`
 (`scripts/release_stamps.sh`) shows by building the content stamps of all
-18 release stages at both commits (section 8 of the record), and they keep
+18 release stages at both commits (section 7 of the record), and they keep
 the two address-named clock buffers, which only the derivative renames.
 
 ### Release 1.1
