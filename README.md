@@ -272,8 +272,8 @@ the placement 1,092 s of global placement, so the slot is estimated at about
 groups run on the release and then, in the same slot, on the patched copy
 of release 1.1 with `signoff/grapnel_mod_eco.toml`. The groups run beside
 the flow, at pinned thread counts of 3, 3 and 4 for bench, coverage and
-mutants and 4 for the flow. CI passed it on commit 87a84c4, release 1.1,
-in 800 s (13.3 minutes); a clean clone of commit 4e70353 took 806 s while
+mutants and 4 for the flow. Before the flow slot moved to the derivative,
+CI passed on commit 87a84c4, release 1.1, in 800 s (13.3 minutes); a clean clone of commit 4e70353 took 806 s while
 an 8-thread routing run shared the machine. Commit 703d049, without the
 release 1.1 groups, took 776 s.
 
