@@ -281,9 +281,9 @@ R21  The tree script is in the tree stage's  medium   Every release stage's inpu
      clock buffers there rebuilds release             derivative-only stages.                        commit against 87a84c4
      1.0.1 from the tree onward with a
      changed script.
-R22  CI's five jobs take all 15 cores and    medium   CI's flow slot moves to the derivative, and    ``make compact-ci``; the
-     the flow slot sets its 13 minutes; a             no function group is added, since the          timed CI on a clean clone
-     second synthesis and placement for the           derivative has release 1.1's sources.          was not run (open, in the
-     derivative takes CI to about 25                                                                 derivative's record)
+R22  CI's five jobs take all 15 cores and    medium   CI's flow slot moves to the derivative, and    timed CI on a clean clone
+     the flow slot sets its 13 minutes; a             no function group is added, since the          (1,903 s, in the
+     second synthesis and placement for the           derivative has release 1.1's sources.          derivative's record)
+     derivative takes CI to about 25
      minutes.
 ==== ======================================= ======== ============================================== ==========================

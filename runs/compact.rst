@@ -331,8 +331,11 @@ the shift simulation and the SLVT ban, each with its failing case, and
 expects none. The function groups are unchanged. On the development
 folder, with the placement already built, the slot's checks took 574 s; the
 placement itself took 1,092 s for global placement and 14 s for the spares
-in K1, and the patched copy's synthesis 72 s. A timed CI on a clean clone was not run in this job, so the slot's time
-on a clean clone is an estimate of about 30 minutes, not a measurement.
+in K1, and the patched copy's synthesis 72 s. A clean clone of commit fd90f54, with an empty ``build/`` and an
+empty ``HOME``, passed ``.ci/run`` (``make ci``) in 1,903 s (31.7 minutes),
+alone on the machine, against 800 s for the release flow slot at release
+1.1; the derivative's global placement, in the placer's routability mode,
+sets the time.
 
 10 Release 1.1 against release 2.0
 ==================================
@@ -388,8 +391,8 @@ under 1% with two M9 strap pairs fewer.
 * The post-route round's detailed routing met DRT-1231 on
   ``coef_ring_wdata[105]`` (SI) in both K1 and K2, as in the release, and
   the retry rerouted that net.
-* CI was not timed on a clean clone (section 9); its flow slot is
-  estimated at about 30 minutes.
+* CI takes 31.7 minutes on a clean clone (section 9), over the review's
+  20-minute aim; the placer's routability mode is most of it.
 * The decap stage's share of each region follows the free sites; the hold
   round's need by region was not used to set it.
 * Everything that release 1.1 lists as open stays open: the bench's

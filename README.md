@@ -82,8 +82,7 @@ model for each mode and corner and their check, the planted faults, and
 releases 1.0, 1.0.1 and 1.1 (the `FREEZE` ECO below), and the derivative of
 release 2.0's development run K1.
 Open for release 2.0: a release build that passes `record`, from a commit
-that holds the recorded figures (see the Release 2.0 section), and a CI
-timing on a clean clone.
+that holds the recorded figures (see the Release 2.0 section).
 Open: nothing is pending in `signoff/pending`. The DRC deck of the command
 checks 66 of the die's 330 windows, and timing through the SRAMs rests on
 typical-only views. What the model check leaves out is listed in
@@ -265,10 +264,9 @@ derivative's flow through global placement with its spares,
 `signoff run --early` with `signoff/grapnel_mod_c.toml`, the floorplan,
 scan chain and spare check, the scan shift simulation and the no-SLVT
 check, then the four-state simulation, each with a case that must fail.
-The flow slot was not timed on a clean clone in the release 2.0 job: its
-checks took 574 s on the development folder with the placement built, and
-the placement 1,092 s of global placement, so the slot is estimated at about
-30 minutes, against 13 minutes before. The bench, coverage and mutant
+A clean clone of commit fd90f54, with an empty `build/` and an empty
+`HOME`, passed `.ci/run` in 1,903 s (31.7 minutes), alone on the machine;
+the derivative's global placement sets that time. The bench, coverage and mutant
 groups run on the release and then, in the same slot, on the patched copy
 of release 1.1 with `signoff/grapnel_mod_eco.toml`. The groups run beside
 the flow, at pinned thread counts of 3, 3 and 4 for bench, coverage and
