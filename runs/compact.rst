@@ -13,9 +13,9 @@ rules are ``flow/compact.mk``; the release stage scripts run unchanged with
 its settings, and spares, the renaming of the macro clock buffers, decap
 and the free-site reports are stages of its own. The runs of this record
 are K0, a trial placement of the release 1.1 netlist at the new outline
-without spares, K1, the development run in ``build/compact``, and K2, the
-release build from a clean clone. All ran at 4 threads, detailed routing
-and the post-route round at 8.
+without spares, K1, the development run in ``build/compact``, and K2 and
+K3, release builds from clean clones (K3 is release 2.0). All ran at 4
+threads, detailed routing and the post-route round at 8.
 
 1 Placement, K0 and K1
 ======================
@@ -289,8 +289,8 @@ The ten are the tree stage and the stamps that chain from it. The releases were
 not rebuilt in this job. They keep the two address-named macro clock
 buffers, as listed in the ECO record, section 7.
 
-8 Release build, K2
-===================
+8 Release builds, K2 and K3
+===========================
 
 Release 2.0 is built from commit 1ade66e. A clean clone of it, with an
 empty ``build/``, runs ``make compact-signoff SIGNOFF_FLAGS=--release``,
@@ -317,8 +317,38 @@ failure is the order of the work: K1's ``--record`` renewed
 ``runs/signoff.csv`` after commit 1ade66e, in commit 517c65f. ``lock`` was
 not applicable because a clean clone has no lock beside it. Release 2.0 is
 therefore not signed off on a release build: a clean build of a commit
-that holds the recorded figures remains to be run, and the issue stays
-open for it.
+that holds the recorded figures remained to be run.
+
+Release 2.0 is therefore built from commit 75cf2be, which holds the record
+and differs from 1ade66e in documents, pictures and ``runs/signoff.csv``
+only. ``make release-stamps`` run there found the release stages unchanged::
+
+    STAMPS EQUAL: 18 release stage stamps at 75cf2be equal those at 87a84c4
+
+The release build K3 is a clean clone of 75cf2be with an empty ``build/``,
+running ``make compact-signoff SIGNOFF_FLAGS=--release`` from 22:31 on
+2026-12-24, alone on the machine but for the 230 s stamps run above at its
+start. Its stage times: global placement
+1,381 s, tree 176 s, global route 428 s, decap 27 s, detailed routing
+4,323 s, the post-route round 2,364 s (DRT-1231 on the same pin again,
+then the retry), final stage 79 s, and each of the ten timing views
+about 1 to 1.5 minutes. The final netlist and DEF are again byte for byte
+K1's::
+
+    md5 6b7633c6790255cd927492f7dae08711  build/compact/flow/6_final.v (K1, K2, K3)
+    md5 2be299179e77a43f42f4666af2d94b00  build/compact/flow/6_final.def (K1, K3)
+
+Its views, model checks and project scripts passed, the failing cases of
+the target (the clocked spare flop, the loose decap cell, and two bad
+timing models) were rejected as expected, and it took 20,562 s in all. The sign-off command ended::
+
+    SIGNOFF PASS grapnel_mod_c: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Its printed figures equal those that K1 recorded (setup 0.025715 ns, hold
+0.010257 ns, 60.966 mW, 357,560 um of wire, 7,019.9 um2 of cells), and
+``record`` passed its 18 items, and the five planted faults were caught.
+``lock`` was not applicable for the reason given above.
+Release 2.0 is signed off on this build.
 
 9 CI
 ====

@@ -32,8 +32,9 @@ E2     2     sign-off   -7.5     -0.014   +8.0      0        0     6,985     rel
 E4     2     sign-off   +21.4    0        +6.5      0        0     6,985     release 1.1 ECO, SIGNOFF PASS
 E5     2     sign-off   +21.4    0        +6.5      0        0     6,985     clean build, release 1.1
 K0     2     placement  +34.0    0        -         0        -     -         derivative, outline only
-K1     2     sign-off   +25.7    0        +10.3     0        0     7,020     derivative, release 2.0
+K1     2     sign-off   +25.7    0        +10.3     0        0     7,020     derivative, development run
 K2     2     sign-off   +25.7    0        +10.3     0        0     7,020     clean build, FAIL on record
+K3     2     sign-off   +25.7    0        +10.3     0        0     7,020     clean build, release 2.0
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -53,6 +54,7 @@ groups. E3 was stopped after routing. E5 is the clean build of release 1.1
 
 The K runs are the release 2.0 derivative ``grapnel_mod_c`` in its 460-row
 outline, recorded in ``runs/compact.rst``: K0 placed release 1.1's netlist
-in the new outline without spares, K1 is the development run, and K2 the
-release build from a clean clone, whose netlist equals K1's; its sign-off
-figures are given in its record.
+in the new outline without spares, K1 is the development run, and K2 and
+K3 are release builds from clean clones, whose netlists equal K1's; K2
+failed only ``record``, and K3, of commit 75cf2be, is release 2.0. Their
+sign-off figures are given in the record, section 8.

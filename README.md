@@ -19,13 +19,12 @@ and the plan banks at the south end of the west edge.
 
 Release 2.0 is the compact derivative `grapnel_mod_c`: release 1.1's
 function in a die of 190.620 x 128.520 um (24,499 um2, 17.6% less than
-release 1.0), with spare cells and decap in its base layers. The development run K1 (`runs/compact.rst`) gave **SIGNOFF PASS
-grapnel_mod_c** (29 checks passed, 5 not applicable) with every project
-script passing. Release 2.0 is **not yet signed off on a release build**:
-the clean build K2 of commit 1ade66e gave `SIGNOFF FAIL` with `record` as
-its only failed check, because `runs/signoff.csv` got its `grapnel_mod_c`
-rows from K1 only after that commit; its other 28 checks passed with
-figures equal to K1's.
+release 1.0), with spare cells and decap in its base layers. Release 2.0 is
+commit 75cf2be: run K3 in `runs/runs.rst`, a clean clone of that commit
+built from an empty `build/` by `make compact-signoff SIGNOFF_FLAGS=--release`,
+gave **SIGNOFF PASS grapnel_mod_c** (29 checks passed, 5 not applicable) with the release bars,
+and every project script passed on it. Its netlists and DEF are byte for
+byte those of the development run K1 (`runs/compact.rst`).
 Its figures and what stays open are in the Release 2.0 section below; the
 figures of the table in this section are those of release 1.0.1.
 
@@ -79,16 +78,18 @@ conservative for that reason.
 
 Closed: every target above, the hand-off views with a max and a min timing
 model for each mode and corner and their check, the planted faults, and
-releases 1.0, 1.0.1 and 1.1 (the `FREEZE` ECO below), and the derivative of
-release 2.0's development run K1.
-Open for release 2.0: a release build that passes `record`, from a commit
-that holds the recorded figures (see the Release 2.0 section).
+releases 1.0, 1.0.1, 1.1 (the `FREEZE` ECO below) and 2.0 (the compact
+derivative, release build K3).
 Open: nothing is pending in `signoff/pending`. The DRC deck of the command
 checks 66 of the die's 330 windows, and timing through the SRAMs rests on
 typical-only views. What the model check leaves out is listed in
 `runs/views.rst`, section 4, and what the ECO leaves unchecked in
 `runs/eco.rst`, section 7: among it, two clock buffers of the release flow
 are named after a memory address, so their names differ between builds.
+Open in release 2.0 (`runs/compact.rst`, section 11): the decap total is an
+estimate and its report names the wrong bound, the spares were not
+exercised by a metal-only change, and CI takes 31.7 minutes, over the
+20-minute aim.
 
 ## Releases
 
@@ -114,25 +115,25 @@ die area of at most 24,500 um2).
 The development run K1 gave `SIGNOFF PASS grapnel_mod_c: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, record` with
 `make compact-signoff SIGNOFF_FLAGS=--record` (9,199 s), and every project
-script passed on it. The release build K2 is a clean clone of commit
-1ade66e with an empty `build/`, which ran
-`make compact-signoff SIGNOFF_FLAGS=--release` in 20,649 s beside K1. It
-repeated K1 through the final stage with byte-for-byte equal netlists and
-DEF (the renaming holds), its views, model checks and project scripts
-passed, and the sign-off command ended with
-`SIGNOFF FAIL grapnel_mod_c (not signed off): 28 passed; failed: record;
-not applicable: lock, frozen, antenna, rebuilt, levels`. The only failure
-is `runs/signoff.csv has no row for grapnel_mod_c`: the recorded figures
-came from K1 and were committed after 1ade66e (commit 517c65f), and K2's
-figures equal them. `lock` was not applicable because the clean clone has
-no lock beside it. So release 2.0 is not yet signed off on a release build:
-a clean build of a commit that holds the record is what remains. The
-figures of the following table come from K1 (`runs/compact.rst`, sections
-6 and 10).
+script passed on it. The first release build, K2 (a clean clone of commit
+1ade66e), repeated K1 but failed `record`, because the recorded figures were
+committed after it (`runs/compact.rst`, section 8).
+
+Release 2.0 is commit 75cf2be, which holds the record. The release build K3
+is a clean clone of it with an empty `build/`, which ran
+`make compact-signoff SIGNOFF_FLAGS=--release` alone on the machine in
+20,562 s. Its netlists and DEF are byte for byte those of K1 and K2 (the
+renaming holds), its views, model checks and project scripts passed, and
+the sign-off command ended with
+`SIGNOFF PASS grapnel_mod_c: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`.
+`lock` is not applicable because a clean clone has no lock beside it; in
+the development checkout `signoff lock` passes. The figures of the
+following table come from K1 (`runs/compact.rst`, sections 6 and 10), and
+K3's printed figures equal them.
 
 | Figure                                   | Limit or goal        | Release 1.1 (E5)   | Release 2.0 (K1)       |
 |------------------------------------------|----------------------|--------------------|------------------------|
-| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 31 passed | K1: SIGNOFF PASS, 29 passed; K2 release build: FAIL on `record` only |
+| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 31 passed | K3 release build: SIGNOFF PASS, 29 passed |
 | Die area                                 | at most 24,500 um2 (2.0) | 29,719 um2     | 24,498 um2             |
 | Placed utilization with decap            | at most 65%          | 51.9%              | 64.5%                  |
 | `clk_sym` setup at SS, `func`            | met                  | +21.4 ps           | +25.7 ps               |
