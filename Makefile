@@ -334,8 +334,7 @@ EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: $(OUT)/4_1_gpl.odb
 	signoff run $(EARLY_CONFIG) --early $(OUT)/4_1_gpl.odb --out build/signoff/early
 
-# CI's flow slot runs on the derivative (flow/compact.mk), whose sources are
-# release 1.1's.
+# CI's flow slot runs on the derivative (flow/compact.mk).
 ci-flow: compact-ci
 
 # Each check must be seen to fail on a bad input. These targets build the bad
@@ -441,7 +440,9 @@ clean-flow:
 # Release 1.1 ECO
 # ----------------------------------------------------------------------------
 
-include eco/eco.mk
+# The functional ECO of release 1.1 (eco/) is part of the sources now. Its
+# rules in eco/eco.mk patch the release 1.0.1 sources and run at commit
+# 87a84c4, so they are left out of this build.
 
 # ----------------------------------------------------------------------------
 # Release 2.0 derivative
@@ -463,19 +464,14 @@ ci:
 
 ci-function: ci-bench ci-coverage ci-mutants
 
-# Each group runs on the release and then on the release 1.1 ECO's patched
-# copy, in the same slot.
-ci-bench: kit $(ECO)/design.json
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 3 --out build/signoff/ci_bench
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j 3 --out build/signoff/ci_eco_bench
+ci-bench: kit
+	signoff run signoff/$(DESIGN)_c.toml --only lock,design,bench -j 3 --out build/signoff/ci_bench
 
-ci-coverage: kit $(ECO)/design.json
-	signoff run signoff/$(DESIGN).toml --only coverage -j 3 --out build/signoff/ci_coverage
-	signoff run signoff/$(DESIGN)_eco.toml --only coverage -j 3 --out build/signoff/ci_eco_coverage
+ci-coverage: kit
+	signoff run signoff/$(DESIGN)_c.toml --only coverage -j 3 --out build/signoff/ci_coverage
 
-ci-mutants: kit $(ECO)/design.json
-	signoff run signoff/$(DESIGN).toml --only mutants -j 4 --out build/signoff/ci_mutants
-	signoff run signoff/$(DESIGN)_eco.toml --only mutants -j 4 --out build/signoff/ci_eco_mutants
+ci-mutants: kit
+	signoff run signoff/$(DESIGN)_c.toml --only mutants -j 4 --out build/signoff/ci_mutants
 
 fourstate:
 	scripts/fourstate.sh

@@ -2,8 +2,8 @@
 # compact.mk   Release 2.0: the compact derivative grapnel_mod_c
 # ============================================================================
 
-# Release 1.1's function in a smaller outline, with spare cells and decap in
-# its base layers. The release stage scripts run unchanged with the
+# The block in a smaller outline, with spare cells and decap in its base
+# layers. The release stage scripts run unchanged with the
 # derivative's settings; what the releases lack (spares, the renaming of the
 # macro clock buffers, decap and the free-site reports) are stages of the
 # derivative only. A release stage whose output a derivative stage edits runs
@@ -14,7 +14,7 @@ C        := build/compact
 C_OUT    := $(C)/flow
 C_LOGS   := $(C_OUT)/logs
 C_BAD    := $(C_OUT)/bad
-C_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
+C_NETLIST = $(SYNTH)/$(DESIGN).v
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -272,8 +272,8 @@ C_CHECKPOINTS := 1_synth 2_floorplan 3_pdn 4_1_gpl 4_2_place 5_1_cts 5_2_func 5_
 # The project's scripts on the derivative: scan shift of the 16 chains with
 # the spare flops left out, the clock report on extracted wires, the
 # floorplan and scan check with the new outline, spares and decap, the SLVT
-# ban, the four-state run of release 1.1's sources, and the spare table.
-compact-scripts: $(C_OUT)/6_final.odb $(ECO)/design.json
+# ban, the four-state run, and the spare table.
+compact-scripts: $(C_OUT)/6_final.odb
 	rm -rf $(C_FINAL)
 	mkdir -p $(C_FINAL)
 	scripts/scan_shift_sim.sh $(C_OUT)/6_final.v $(C_FINAL) $(C_OUT)/reports/scan_chains.txt 2>&1 \
@@ -284,7 +284,7 @@ compact-scripts: $(C_OUT)/6_final.odb $(ECO)/design.json
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(C_LOGS)/check_floorplan_final.log
 	scripts/check_no_slvt.sh $(C_NETLIST) $(C_OUT)/6_final.v \
 	  $(foreach stage,$(C_CHECKPOINTS),$(C_OUT)/$(stage).odb) 2>&1 | tee $(C_LOGS)/slvt_final.log
-	scripts/fourstate.sh $(ECO_SRC)/rtl $(C)/fourstate 2>&1 | tee $(C_LOGS)/fourstate.log
+	scripts/fourstate.sh rtl $(C)/fourstate 2>&1 | tee $(C_LOGS)/fourstate.log
 	$(call run_c_stage,flow/spare_reach.tcl,spare_reach,STAGE_INPUT=$(C_OUT)/6_final.odb SPARE_REPORT=$(C_OUT)/reports/spare_reach.txt)
 
 # The spare checks must fail on a spare flop whose clock joins clk_sym
@@ -318,7 +318,7 @@ compact-decap-bad: $(C_OUT)/2_floorplan.odb $(C_OUT)/6_final.odb
 	echo "check_floorplan rejected the loose decap cell as expected"
 
 # Decap comes after global routing, so none is expected at placement.
-# CI's flow slot: synthesis of the patched copy, the derivative's placement
+# CI's flow slot: synthesis, the derivative's placement
 # with spares, the early sign-off check, the floorplan and scan check, the
 # SLVT ban, and the failing cases of the flow, floorplan, scan, SLVT and
 # spare checks

@@ -18,6 +18,7 @@ module adaptation #(
     output wire         rpt_ready,
 
     input  wire [3:0]   mu,
+    input  wire         freeze,
     output wire         unmatched,
     output wire         init_busy,
     output wire         sweep_busy,
@@ -178,6 +179,7 @@ module adaptation #(
         .rst           (rst_sym),
         .scan_en       (scan_en),
         .mu            (mu),
+        .freeze        (freeze),
         .init_busy     (init_busy),
         .engine_idle   (engine_idle),
         .sweep_start   (sweep_start),

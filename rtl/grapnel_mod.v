@@ -196,6 +196,7 @@ module grapnel_mod #(
     // register fields
     wire [3:0]   mu;
     wire [2:0]   log_shift;
+    wire         freeze;
     wire         unmatched;
     wire         adapt_init_busy;
     wire         update_sweep_busy;
@@ -400,6 +401,7 @@ module grapnel_mod #(
         .rpt_valid         (rpt_valid),
         .rpt_ready         (rpt_ready),
         .mu                (mu),
+        .freeze            (freeze),
         .unmatched         (unmatched),
         .init_busy         (adapt_init_busy),
         .sweep_busy        (update_sweep_busy),
@@ -474,6 +476,7 @@ module grapnel_mod #(
         .sfn               (sfn),
         .mu                (mu),
         .log_shift         (log_shift),
+        .freeze            (freeze),
         .pi_kp             (pi_kp),
         .pi_ki             (pi_ki),
         .timing_error_we   (timing_error_we),

@@ -28,6 +28,7 @@ module register_file #(
     input  wire [23:0]  sfn,
     output wire [3:0]   mu,
     output wire [2:0]   log_shift,
+    output wire         freeze,
     output wire [3:0]   pi_kp,
     output wire [3:0]   pi_ki,
     output reg          timing_error_we,
@@ -228,7 +229,7 @@ module register_file #(
     wire adapt_clk;
     wire gain_clk;
     reg        plan_ready_bit;
-    reg  [6:0] adapt_field;
+    reg  [7:0] adapt_field;
     reg  [7:0] gain_field;
 
     clock_gate u_control_gate (
@@ -258,9 +259,9 @@ module register_file #(
 
     always @(posedge adapt_clk) begin
         if (rst)
-            adapt_field <= {3'd2, 4'd8};
+            adapt_field <= {1'b0, 3'd2, 4'd8};
         else
-            adapt_field <= request_wdata[6:0];
+            adapt_field <= request_wdata[7:0];
     end
 
     clock_gate u_gain_gate (
@@ -280,6 +281,7 @@ module register_file #(
     assign plan_ready = plan_ready_bit;
     assign mu         = adapt_field[3:0];
     assign log_shift  = adapt_field[6:4];
+    assign freeze     = adapt_field[7];
     assign pi_kp      = gain_field[3:0];
     assign pi_ki      = gain_field[7:4];
 
@@ -392,10 +394,10 @@ module register_file #(
 
     always @(*) begin
         case (address[3:0])
-            4'h0:    register_value = {16'h4752, 8'd1, TAPS_FIELD};
+            4'h0:    register_value = {16'h4752, 8'd2, TAPS_FIELD};
             4'h1:    register_value = {31'd0, plan_ready_bit};
             4'h2:    register_value = {27'd0, sweep_busy, init_busy, coef_bank, plan_bank, running};
-            4'h3:    register_value = {25'd0, adapt_field};
+            4'h3:    register_value = {24'd0, adapt_field};
             4'h4:    register_value = {24'd0, gain_field};
             4'h6:    register_value = {19'd0, v_delay};
             4'h8:    register_value = {16'd0, unmatched_count};

@@ -9,6 +9,7 @@ module update_sweep #(
     input  wire                 rst,
     input  wire                 scan_en,
     input  wire [3:0]           mu,
+    input  wire                 freeze,
     input  wire                 init_busy,
     input  wire                 engine_idle,
     input  wire                 sweep_start,
@@ -62,6 +63,7 @@ module update_sweep #(
     reg        write_valid;
     reg        accum_update;
     reg [3:0]  sweep_mu;
+    reg        sweep_freeze;
 
     wire read_done  = (state == READ_WAIT) & sweep_rvalid;
     wire write_done = (state == WRITE) & sweep_gnt;
@@ -80,6 +82,7 @@ module update_sweep #(
             write_valid  <= 1'b0;
             accum_update <= 1'b0;
             sweep_mu     <= 4'd0;
+            sweep_freeze <= 1'b0;
         end else begin
             read_first   <= 1'b0;
             accum_update <= compute;
@@ -106,7 +109,8 @@ module update_sweep #(
                     read_beam <= 7'd0;
                     if ((pending | sweep_start) & ~init_busy) begin
                         pending  <= 1'b0;
-                        sweep_mu <= mu;
+                        sweep_mu     <= mu;
+                        sweep_freeze <= freeze;
                         state    <= DRAIN;
                     end
                 end
@@ -171,9 +175,11 @@ module update_sweep #(
         .gated_clk (coef_clk)
     );
 
+    // A frozen sweep clears the accumulators of every beam, as the load flag
+    // does for its own beam.
     always @(posedge coef_clk) begin
         coef      <= sweep_rdata[WORD-1:0];
-        coef_flag <= sweep_rflag;
+        coef_flag <= sweep_rflag | sweep_freeze;
     end
 
     // ------------------------------------------------------------------------
@@ -229,8 +235,10 @@ module update_sweep #(
         .gated_clk (write_clk)
     );
 
+    // The select sits after the saturation, because sweep_freeze is steady
+    // through the sweep and the adder path stays as it was.
     always @(posedge write_clk) begin
-        coef_write <= coef_next;
+        coef_write <= sweep_freeze ? coef : coef_next;
         excess     <= excess_next;
     end
 

@@ -2,16 +2,15 @@
 # grapnel_mod_c.toml   Sign-off of release 2.0, the compact derivative
 # ============================================================================
 
-# The derivative carries release 1.1's function in a smaller outline, with
-# spare cells and decap in its base layers. Its limits are the base limits
-# with the die window replaced by a die area of at most 24,500 um2.
+# The derivative is the compact outline, with spare cells and decap in its
+# base layers. Its limits are the base limits with the die window replaced
+# by a die area of at most 24,500 um2.
 include = "signoff/grapnel_mod_c.limits.toml"
-design  = "build/eco/design.json"
+design  = "design.json"
 
-# Release 1.1's patched RTL synthesized by the release script, and the
-# derivative's database
+# The synthesized RTL and the derivative's database
 [files]
-synth = "build/eco/synth/grapnel_mod.v"
+synth = "build/synth/grapnel_mod.v"
 odb   = "build/compact/flow/6_final.odb"
 gds   = "build/compact/flow/6_final.gds"
 
@@ -108,31 +107,25 @@ lib  = ["build/kit/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
 # Planted faults
 # ----------------------------------------------------------------------------
 
-# The release faults are planted in the frozen sources, and the patched copy
-# is made again from them.
 [[fault]]
 patch = "tests/faults/late_coefficient_swap.patch"
-build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/delay_step_in_line.patch"
-build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/ready_in_symbol_reset.patch"
-build = "make eco-src"
 fails = "bench"
 
 # Gate-level runs read the synthesized netlist, so it is rebuilt from the
 # patched RTL.
 [[fault]]
 patch = "tests/faults/control_gate_without_reset.patch"
-build = "make eco-synth"
+build = "make synth"
 fails = "gatesim"
 
-# A frozen sweep that keeps the accumulators, planted in the patched copy
 [[fault]]
-patch = "eco/faults/frozen_sweep_keeps_accumulators.patch"
+patch = "tests/faults/frozen_sweep_keeps_accumulators.patch"
 fails = "bench"
