@@ -133,14 +133,16 @@ module framer (
     // While discarding no rule is applied, until a sof beat is presented.
     wire sof_seen      = beat_open & beat_sof;
     wire stray         = discarding & beat_open & ~beat_sof;
+    // Beats owed by an underrun or a cut frame are discarded from the
+    // boundary on, whether or not the encoder presents one there.
     wire boundary      = position_data & ~in_frame & (~discarding | sof_seen);
     wire owing         = owed_less != 16'd0;
     wire sof_open      = boundary & sof_seen & ~owing;
-    wire rule_leftover = boundary & beat_open & (~beat_sof | owing);
+    wire rule_leftover = boundary & ((beat_open & ~beat_sof) | owing);
     wire rule_start    = sof_open & frame_ok;
     wire rule_expire   = sof_open & ~frame_ok & ~beam_next;
-    wire no_frame      = ~beat_valid | (sof_seen & ~owing & ~frame_ok & beam_next);
-    wire rule_dummy    = boundary & no_frame & dummy_fits;
+    wire no_frame      = ~beat_valid | (sof_seen & ~frame_ok & beam_next);
+    wire rule_dummy    = boundary & ~owing & no_frame & dummy_fits;
     wire frame_begin   = rule_start | rule_dummy;
 
     wire        owed_unknown = (rule_leftover | stray) & (owed_less == 16'd0);
@@ -206,7 +208,8 @@ module framer (
         end
     end
 
-    assign s_axis_tready = ready;
+    // The reset closes the port in the cycle before ready clears.
+    assign s_axis_tready = ready & ~rst;
     assign expired       = expired_pulse;
 
     // frame parameters

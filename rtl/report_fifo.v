@@ -8,7 +8,7 @@ module report_fifo (
     input  wire        sym_open,
     input  wire [63:0] rpt_data,
     input  wire        rpt_valid,
-    output reg         rpt_ready,
+    output wire        rpt_ready,
     input  wire [3:0]  cross_level,
     output wire        cross_push,
     output wire [60:0] cross_data
@@ -20,6 +20,7 @@ module report_fifo (
     reg  [6:0]  read_addr;
     reg  [7:0]  count;
     reg         read_pending;
+    reg         ready;
     wire [63:0] ram_rdata;
 
     // ------------------------------------------------------------------------
@@ -29,7 +30,7 @@ module report_fifo (
     // An accepted report is written in its own cycle. It goes straight to the
     // crossing instead when the macro holds nothing, so that a steady stream
     // is not limited to one report every two cycles by the single port.
-    wire accept      = rpt_valid & rpt_ready & ~rst;
+    wire accept      = rpt_valid & rpt_ready;
     wire ram_empty   = (count == 8'd0);
     wire cross_full  = cross_level[3];
     wire bypass      = accept & ram_empty & ~read_pending & ~cross_full;
@@ -61,7 +62,7 @@ module report_fifo (
             read_addr    <= 7'd0;
             count        <= 8'd0;
             read_pending <= 1'b0;
-            rpt_ready    <= 1'b0;
+            ready        <= 1'b0;
         end else begin
             if (ram_write)
                 write_addr <= write_addr + 7'd1;
@@ -69,8 +70,12 @@ module report_fifo (
                 read_addr <= read_addr + 7'd1;
             count        <= count_next;
             read_pending <= ram_read;
-            rpt_ready    <= sym_open & ~count_next[7] & ~(accept & (count_next != 8'd0));
+            ready        <= sym_open & ~count_next[7] & ~(accept & (count_next != 8'd0));
         end
     end
+
+    // The flop clears only at the edge after the reset arrives, so the
+    // reset itself closes the port for that cycle.
+    assign rpt_ready = ready & ~rst;
 
 endmodule

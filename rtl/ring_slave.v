@@ -76,7 +76,7 @@ module ring_slave (
     // Packet handling
     // ------------------------------------------------------------------------
 
-    wire accept    = collect & ring_in_valid;
+    wire accept    = ring_in_ready & ring_in_valid;
     wire last_in   = accept & ~ring_in_sop & (count == 2'd2);
     wire take      = send & ring_out_ready;
     wire last_out  = take & (count == 2'd2);
@@ -154,7 +154,8 @@ module ring_slave (
             request_toggle <= ~request_toggle;
     end
 
-    assign ring_in_ready  = collect;
+    // The reset closes the port in the cycle before collect clears.
+    assign ring_in_ready  = collect & ~rst;
     assign ring_out_data  = word0;
     assign ring_out_sop   = out_sop;
     assign ring_out_valid = send;
