@@ -99,8 +99,9 @@ Port                 Dir    Description
 ==================== ====== =================================================
 m_axis_h_tdata[23:0] out    [11:0] I, [23:12] Q of the prefiltered symbol
 m_axis_h_tuser[8:0]  out    Marks of the symbol (table below)
-m_axis_h_tvalid      out    1 in every cycle once the pipeline has filled
-                            after ``rst_sym_n``
+m_axis_h_tvalid      out    0 after ``rst_sym_n``, and 1 in every cycle from
+                            the 25th ``clk_sym`` edge after ``rst_sym_n``
+                            rises
 ==================== ====== =================================================
 
 The output user field marks the symbol that the prefilter took as its newest
@@ -110,7 +111,8 @@ The output user field marks the symbol that the prefilter took as its newest
 Bits    Name         Description
 ======= ============ =======================================================
 0       sf_start     First symbol of a superframe
-1       dwell_start  First symbol of a dwell (also set with sf_start)
+1       dwell_start  First symbol of a dwell (also set with sf_start,
+                     except on the first symbol of an idle superframe)
 2       idle         Symbol outside any dwell (no plan running, or after the
                      end of the plan); the symbol is zero
 8:3     beam         Beam of the dwell, 0 when idle
@@ -221,8 +223,12 @@ idle superframe with no header, whose first position still carries
 ``sf_start``. It counts in ``sfn``, swaps the coefficient banks and runs the
 update sweep.
 
-The strobe is expected where the plan ends. A strobe less than 64 cycles after
-the start of a dwell leaves the coefficients of that dwell unspecified.
+The strobe is expected where the plan ends. A strobe less than 512 cycles
+after the previous one leaves the coefficient words and accumulators of every
+beam unspecified. A frame that waits for the next dwell (rule 3 of section
+4.1) waits until that dwell runs, so strobes that keep cutting the superframe
+before it stall the input of that polarization. A strobe less than 64 cycles
+after the start of a dwell leaves the coefficients of that dwell unspecified.
 
 4 Framer
 ========
@@ -369,9 +375,10 @@ one update on the loop's integrator I (signed 16 bits) and the delay word
 A write to ``V_DELAY`` sets ``dw`` to the value written (clamped to 0 to 5119)
 and I to ``dw - 2048``. After reset, I = 0 and dw = 2048.
 
-A new dw is applied to the V path only while no symbol with ``sf_start`` or
-``dwell_start`` is in the V delay line, from the alignment input to its
-output. Otherwise it waits until the line is clear. A step of D therefore
+A new dw is taken in a cycle m only while no symbol with ``sf_start`` or
+``dwell_start`` is in the V delay line, from the alignment input x(m) to the
+q of the output at m, x(m-9-D), and the V output uses it from cycle m + 9.
+Otherwise it waits until the line is clear. A step of D therefore
 never skips or repeats a marked symbol. ``V_DELAY`` reads the applied value.
 
 6 Prefilter and coefficients
@@ -413,7 +420,9 @@ Software writes shadow words through the coefficient window; each commit sets
 the beam's load flag.
 
 After ``rst_sym_n`` both banks, the accumulators and the pilot log are
-cleared to zero by an initialization sweep of 256 cycles.
+cleared to zero by an initialization sweep of 256 cycles. Ring accesses to
+the coefficient, accumulator and pilot log windows wait until that sweep has
+ended, so a commit made during it is kept.
 
 6.3 Shadow bank ordering
 ------------------------
@@ -520,13 +529,15 @@ Version 1 of the block (``ID[15:8]`` = 1) has no ``FREEZE`` field. There,
 
 ``rpt_ready`` is 1 when the report FIFO (128 entries in the macro and 8 in
 the crossing) has room, both the ``clk_rpt`` and ``clk_sym`` sides are out of
-reset and the initialization sweep has ended. It comes from a flip-flop, so
-it falls one cycle after the synchronized reset rises, and a report accepted
-at that edge is lost with the reset. While reports wait in the macro and
-``rpt_valid`` stays high, one report is taken every two ``clk_rpt`` cycles. Reports are processed in order, at least one every 3
-``clk_sym`` cycles. The FIFO holds reports between the ports and the
-engine, so a report accepted at ``rpt_*`` reaches the accumulators after a
-short, variable delay.
+reset and the initialization sweep has ended. It is 0 while either
+synchronized reset of the report side is active, so no report is accepted at
+an edge at which the FIFO is reset. While reports wait in the macro and
+``rpt_valid`` stays high, one report is taken every two ``clk_rpt`` cycles.
+Reports are processed in order. Those that wait in the macro reach the engine
+at least one every two ``clk_rpt`` cycles, so a backlog left by a sweep
+drains only while reports arrive more slowly than that. A report that finds
+none waiting and no sweep running reaches the accumulators within 16
+``clk_sym`` cycles of its acceptance.
 
 8 Register ring
 ===============
@@ -573,9 +584,10 @@ Address Name           Type Fields
 0x0000  ID             RO   [31:16] 0x4752, [15:8] 2 (version), [7:0] TAPS
 0x0001  CONTROL        RW   [0] PLAN_READY: a write of 1 sets it, a write of
                             0 clears it; cleared at the plan swap
-0x0002  STATUS         RO   [0] running, [1] active plan bank, [2] active
-                            coefficient bank, [3] initialization sweep busy,
-                            [4] update sweep busy
+0x0002  STATUS         RO   [0] running, [1] active plan bank (reset 0),
+                            [2] active coefficient bank (reset 0),
+                            [3] initialization sweep busy, [4] update sweep
+                            busy
 0x0003  ADAPT          RW   [3:0] MU (reset 8), [6:4] LOG_SHIFT (reset 2),
                             [7] FREEZE (reset 0)
 0x0004  PI_GAIN        RW   [3:0] KP (reset 4), [7:4] KI (reset 8)
@@ -588,7 +600,7 @@ Address Name           Type Fields
                             a write clears both
 0x000A  UNDERRUN_COUNT RW   [15:0] H, [31:16] V missing payload beats,
                             saturating; a write clears both
-0x000C  SF_COUNT       RO   [23:0] sfn of the running superframe
+0x000C  SF_COUNT       RO   [23:0] sfn of the running superframe (reset 0)
 0x0100  PLAN_SHADOW    RW   256 words: entry (address - 0x100) of the shadow
                             plan bank
 0x0400  COEF_SHADOW    RW   512 words: bits [8:3] beam, [2:0] word w of the
@@ -601,6 +613,9 @@ Address Name           Type Fields
 0x0800  ACCUM          RO   1024 words: [9] output P, [8:3] beam, [2:0] word
 0x0C00  PILOT_LOG      RO   256 words, the pilot log
 ======= ============== ==== ==================================================
+
+Undefined register bits read 0. Unused bits of coefficient and accumulator
+words read back unspecified.
 
 The coefficient staging word is shared by all beams, resets to zero and keeps
 its content after a commit, which goes to the beam of the word-7 address.
@@ -634,9 +649,14 @@ rst_sym_n    35 ns    The whole ``clk_sym`` domain: sequencer stopped,
                       ``s_axis_*_tready`` and ``m_axis_*_tvalid`` low. Both
                       crossings are cleared on both sides: reports in the
                       FIFO are lost and ``rpt_ready`` is 0. The ring node
-                      keeps forwarding other nodes' packets and answers its
-                      own requests with status 1. After the reset the
-                      initialization sweep runs.
+                      keeps forwarding other nodes' packets and answers each
+                      of its own requests with status 1, whatever its
+                      address. A request that meets the start of the reset
+                      is answered with its usual status if it completed and
+                      1 otherwise, and a write answered 1 may already have
+                      reached a plan bank. The plan banks are not cleared by
+                      any reset, and bank 0 is active after ``rst_sym_n``.
+                      After the reset the initialization sweep runs.
 rst_rpt_n    16 ns    The ``clk_rpt`` domain and the report crossing on both
                       sides: reports in the FIFO are lost, ``rpt_ready`` is
                       0. Symbols and registers are unaffected.
