@@ -74,7 +74,7 @@ $(SYNTH)/$(DESIGN).v: $(SYNTH)/$(DESIGN).md5
 # Stages
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_VARS = CORE_WIDTH CORE_HEIGHT CORE_MARGIN PLACE_SITE MACRO_CHANNEL \
+FLOORPLAN_VARS = CORE_WIDTH CORE_HEIGHT CORE_MARGIN NORTH_MARGIN PLACE_SITE MACRO_CHANNEL \
                  MACRO_PIN_HALO MACRO_HALO ROW_MIN_WIDTH TAP_DISTANCE \
                  PIN_LAYER_HOR PIN_LAYER_VER
 PDN_VARS       = $(filter PDN_%,$(.VARIABLES))
@@ -370,6 +370,12 @@ check-floorplan-bad: $(OUT)/2_floorplan.odb $(OUT)/4_1_gpl.odb
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
 	grep -E '^FAIL +orientation' $(BAD)/check_floorplan.log
 	echo "check_floorplan rejected the rotated macro as expected"
+	SOURCE_DB=$(OUT)/4_1_gpl.odb TARGET_DB=$(BAD)/wide_margin.odb $(OPENROAD) tests/cases/release_die.tcl
+	if FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(BAD)/wide_margin.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD)/check_floorplan_die.log 2>&1; then \
+	  echo "check_floorplan passed a die with the west margin on the north side"; exit 1; fi
+	grep -E '^FAIL +aspect .*, 1\.48[0-9]{2} for the die of' $(BAD)/check_floorplan_die.log
+	echo "check_floorplan rejected the die with the west margin on the north side as expected"
 
 # ----------------------------------------------------------------------------
 # Scan shift

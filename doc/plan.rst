@@ -232,7 +232,8 @@ Total                                      350 ps
 6 Floorplan
 ===========
 
-The outline is 1.5 times as wide as it is tall. Symbol inputs, the strobe
+The die is 1.5 times as wide as it is tall, and so is the core inside it.
+Symbol inputs, the strobe
 and ``rst_sym_n`` sit on the west edge, the output stream on the east edge,
 the report port and the ring on the north edge, and the scan ports on the
 south edge. ``clk_sym`` enters at the south-west corner.
@@ -316,14 +317,19 @@ north-row macros sit flush with the core edge with their M4 pins on track,
 and the width to 1.5 times the height on the 0.108 um grid of two sites. The
 frozen outline is given in the following table.
 
-==================== ======================
+==================== ==============================================
 Outline              Size
-==================== ======================
+==================== ==============================================
 Core                 205.740 x 137.160 um
-Core margin          2.160 um on each side
-Die                  210.060 x 141.480 um
+Core margin          2.160 um west, south and east, 0.720 um north
+Die                  210.060 x 140.040 um
 Core utilization     52.7% with allowances
-==================== ======================
+==================== ==============================================
+
+The north margin is a third of the others, so that the die has the core's
+aspect of 1.5 : 1 while rows and tracks keep their phase from the die
+origin. Releases 1.0.1 and 1.1 were built with 2.160 um on every side, a
+die of 210.060 x 141.480 um (1.485 : 1).
 
 9 Release 1.1 ECO
 =================
@@ -384,9 +390,9 @@ GDS in ``build/eco/flow``.
 10 Release 2.0: the compact derivative
 ======================================
 
-The derivative ``grapnel_mod_c`` carries release 1.1's function (the frozen
-RTL with ``eco/rtl.patch``, ``TAPS`` = 2, ``ID`` version 2, synthesized by
-the release script) in a smaller outline, with spare cells and decap in its
+The derivative ``grapnel_mod_c`` carries the block's function (the RTL in
+``rtl/``, which holds release 1.1's ECO, ``TAPS`` = 2, ``ID`` version 2) in a
+smaller outline, with spare cells and decap in its
 base layers for later metal-only changes. Clocks and periods, modes, port
 budgets and pin edges, latency and throughput, the 16 scan chains, the
 ``clk_sym`` insertion and skew limits, the drop limit, the layers and the
@@ -423,14 +429,18 @@ above the floorplan check's ceiling of 65%. The floorplan check adds the
 1,110 um2 of scan, hold cells, tree, spares and decap to the area that it
 finds at the floorplan.
 
-==================== ======================
+==================== ===============================================================
 Outline              Size
-==================== ======================
+==================== ===============================================================
 Core                 186.300 x 124.200 um
-Core margin          2.160 um on each side
-Die                  190.620 x 128.520 um, 24,499 um2 (17.6% less than release 1.0)
+Core margin          2.160 um west, south and east, 0.720 um north
+Die                  190.620 x 127.080 um, 24,224 um2 (18.5% less than release 1.0)
 Core utilization     64.4% with allowances
-==================== ======================
+==================== ===============================================================
+
+The margins are those of section 8, so the die is 1.5 : 1. Release 2.0 was
+built with 2.160 um on every side, a die of 190.620 x 128.520 um
+(1.483 : 1).
 
 10.2 Floorplan
 --------------

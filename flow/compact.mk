@@ -335,26 +335,7 @@ compact-signoff: compact-final compact-views compact-scripts compact-spares-bad 
 # Release stages unchanged
 # ----------------------------------------------------------------------------
 
-# The content stamps of every release stage at this commit against release
-# 1.1's commit, and the failing case: a commit object, on no branch, whose
-# tree differs from this commit's by one comment line in the tree script.
-RELEASE_1_1 := 87a84c4
-
-.PHONY: release-stamps release-stamps-bad
-
-release-stamps:
-	scripts/release_stamps.sh $(RELEASE_1_1) HEAD build/release_stamps 2>&1 | tee build/release_stamps.log
-
-release-stamps-bad:
-	mkdir -p build/release_stamps_bad
-	index=$(CURDIR)/build/release_stamps_bad/index; rm -f $$index; \
-	GIT_INDEX_FILE=$$index git read-tree HEAD; \
-	blob=$$( { git show HEAD:flow/cts.tcl; echo '# changed'; } | git hash-object -w --stdin); \
-	GIT_INDEX_FILE=$$index git update-index --cacheinfo 100644,$$blob,flow/cts.tcl; \
-	tree=$$(GIT_INDEX_FILE=$$index git write-tree); \
-	commit=$$(git commit-tree $$tree -p HEAD -m 'release-stamps-bad: tree script with one comment line added'); \
-	if scripts/release_stamps.sh HEAD $$commit build/release_stamps_bad/work > build/release_stamps_bad/run.log 2>&1; then \
-	  echo "release_stamps.sh passed a changed tree script"; exit 1; fi
-	grep -E '^DIFFERS flow/5_1_cts.md5' build/release_stamps_bad/run.log
-	grep -E '^STAMPS DIFFER: [0-9]+ of 18' build/release_stamps_bad/run.log
-	echo "release_stamps.sh found the changed tree script as expected"
+# scripts/release_stamps.sh compares the content stamps of every release
+# stage between two commits. Its rules (release-stamps and its failing case)
+# compare with release 1.1 and run at commit 75cf2be, since the sources
+# differ from release 1.1's here.

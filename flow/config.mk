@@ -43,7 +43,12 @@ export PLACE_CORNER    = SS
 # the floorplan adds to the area it finds.
 export CORE_WIDTH      = 205.740
 export CORE_HEIGHT     = 137.160
+# The die keeps the core's aspect of 1.5 : 1. The margin is 2.16 um on the
+# west, south and east sides, so that rows and tracks keep their phase, and a
+# third of that on the north side, which makes the die 4/3 of the margin
+# taller than the core while it is 2 margins wider.
 export CORE_MARGIN     = 2.160
+export NORTH_MARGIN    = 0.720
 export TARGET_UTIL     = 53
 export UTIL_TOLERANCE  = 2
 export UTIL_ALLOWANCE  = 904

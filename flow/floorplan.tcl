@@ -18,7 +18,7 @@ set core_ux [expr {$margin + $::env(CORE_WIDTH)}]
 set core_uy [expr {$margin + $::env(CORE_HEIGHT)}]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+    -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $::env(NORTH_MARGIN)}]] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 

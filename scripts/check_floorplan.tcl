@@ -79,8 +79,12 @@ result outline [expr {abs($core_width - [setting CORE_WIDTH]) < 0.001 &&
                       abs($core_height - [setting CORE_HEIGHT]) < 0.001}] \
     [format "core %.3f x %.3f um, set %s x %s" $core_width $core_height \
          [setting CORE_WIDTH] [setting CORE_HEIGHT]]
-result aspect [expr {abs($core_width / $core_height - 1.5) < 0.01}] \
-    [format "width to height %.3f, target 1.500" [expr {$core_width / $core_height}]]
+set die [$placed getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+result aspect [expr {abs($core_width / $core_height - 1.5) < 0.001 && abs($die_width / $die_height - 1.5) < 0.001}] \
+    [format "width to height %.4f for the core, %.4f for the die of %.3f x %.3f um, target 1.5000" \
+         [expr {$core_width / $core_height}] [expr {$die_width / $die_height}] $die_width $die_height]
 
 # Scan, hold cells and the tree are still to come at the floorplan, so their
 # allowance in the outline derivation is added to the area found there.
@@ -256,7 +260,6 @@ foreach inst [macros $placed] {
 # Pins
 # ----------------------------------------------------------------------------
 
-set die [$placed getDieArea]
 proc side {bterm} {
     set die $::die
     set box [$bterm getBBox]
