@@ -134,11 +134,12 @@ module framer (
     wire sof_seen      = beat_open & beat_sof;
     wire stray         = discarding & beat_open & ~beat_sof;
     // Beats owed by an underrun or a cut frame are discarded from the
-    // boundary on, whether or not the encoder presents one there.
+    // boundary on, whether or not the encoder presents one there. A beat
+    // taken at the edge before makes the position a fill symbol instead.
     wire boundary      = position_data & ~in_frame & (~discarding | sof_seen);
     wire owing         = owed_less != 16'd0;
     wire sof_open      = boundary & sof_seen & ~owing;
-    wire rule_leftover = boundary & ((beat_open & ~beat_sof) | owing);
+    wire rule_leftover = boundary & ((beat_open & ~beat_sof) | (owing & ~beat_taken));
     wire rule_start    = sof_open & frame_ok;
     wire rule_expire   = sof_open & ~frame_ok & ~beam_next;
     wire no_frame      = ~beat_valid | (sof_seen & ~frame_ok & beam_next);
