@@ -301,7 +301,7 @@ check-abstract: $(foreach model,$(VIEW_MODELS),check-abstract-$(model))
 # Two models that must be rejected: the form of release 1.0, whose latest
 # clock-to-output arcs served hold as well, at FF; and one whose input
 # rpt_valid lost its setup and hold arcs, at SS.
-BAD_ABSTRACT := $(BAD)/abstract
+BAD_ABSTRACT  = $(BAD)/abstract
 
 check-abstract-bad: $(CHECK_ABSTRACT)/func_FF/flat.txt $(CHECK_ABSTRACT)/func_SS/flat.txt views-lib $(VIEW_DIR)/$(DESIGN).lef
 	rm -rf $(BAD_ABSTRACT)
