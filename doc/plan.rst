@@ -387,8 +387,8 @@ are rerouted, with the DRT-1231 retry of the release ECO stage. The release
 scripts then repair hold on extracted wires and add fill, netlist, SPEF and
 GDS in ``build/eco/flow``.
 
-10 Release 2.0: the compact derivative
-======================================
+10 Releases 2.0 and 2.1: the compact derivative
+================================================
 
 The derivative ``grapnel_mod_c`` carries the block's function (the RTL in
 ``rtl/``, which holds release 1.1's ECO, ``TAPS`` = 2, ``ID`` version 2) in a

@@ -35,6 +35,8 @@ K0     2     placement  +34.0    0        -         0        -     -         der
 K1     2     sign-off   +25.7    0        +10.3     0        0     7,020     derivative, development run
 K2     2     sign-off   +25.7    0        +10.3     0        0     7,020     clean build, FAIL on record
 K3     2     sign-off   +25.7    0        +10.3     0        0     7,020     clean build, release 2.0
+L1     2     final      +13.1    -        +0.1      0        0     -         release 2.1, first framer mend
+L2     2     sign-off   +1.3     0        +10.5     0        0     -         release 2.1, 1 routing marker
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -58,3 +60,8 @@ in the new outline without spares, K1 is the development run, and K2 and
 K3 are release builds from clean clones, whose netlists equal K1's; K2
 failed only ``record``, and K3, of commit 75cf2be, is release 2.0. Their
 sign-off figures are given in the record, section 8.
+
+The L runs are release 2.1, the derivative with two RTL faults mended in a
+die of 1.5 : 1, recorded in ``runs/respin.rst``. L1 laid out the first form
+of the framer's mend, which a new bench test rejected, and its figures are
+the post-route round's on extracted wires; L2 is the development run.

@@ -17,16 +17,28 @@ and the plan banks at the south end of the west edge.
 
 ## Status
 
-Release 2.0 is the compact derivative `grapnel_mod_c`: release 1.1's
-function in a die of 190.620 x 128.520 um (24,499 um2, 17.6% less than
-release 1.0), with spare cells and decap in its base layers. Release 2.0 is
-commit 75cf2be: run K3 in `runs/runs.rst`, a clean clone of that commit
-built from an empty `build/` by `make compact-signoff SIGNOFF_FLAGS=--release`,
-gave **SIGNOFF PASS grapnel_mod_c** (29 checks passed, 5 not applicable) with the release bars,
-and every project script passed on it. Its netlists and DEF are byte for
-byte those of the development run K1 (`runs/compact.rst`).
-Its figures and what stays open are in the Release 2.0 section below; the
-figures of the table in this section are those of release 1.0.1.
+Release 2.1 is the compact derivative `grapnel_mod_c` laid out again with
+two faults of release 2.0 mended and a die of the specification's aspect,
+190.620 x 127.080 um (1.500 : 1, 24,224 um2). The framer now discards the
+beats that an underrun or a cut frame left owed even when no beat is
+presented at the inspecting edge, where release 2.0 started a dummy frame,
+and `s_axis_*_tready`, `rpt_ready` and `ring_in_ready` are 0 from the first
+edge at which the logic behind the port is in reset. The development run L2 of commit e014dc0's sources, with
+`make compact-signoff SIGNOFF_FLAGS=--record`, met every timing, power,
+DRC, LVS, bench, mutant and model check that had ended when this commit
+was made (`faults` and `record` had not), but the sign-off command's
+`routing` check found one M5 spacing marker between two `clk_sym` trunk
+nets, which the router had not reported, so release 2.1 is **not signed
+off**. The marker stands in `signoff/pending`; rerouting one of the two
+nets on the routed database is the next step.
+The mends, their tests and the runs are recorded in `runs/respin.rst`.
+
+Release 2.0 is commit 75cf2be, the same derivative with the two faults and
+a die of 190.620 x 128.520 um (1.483 : 1): run K3 in `runs/runs.rst`, a
+clean clone of that commit built by
+`make compact-signoff SIGNOFF_FLAGS=--release`, gave **SIGNOFF PASS
+grapnel_mod_c** (29 checks passed, 5 not applicable) with the release bars,
+and every project script passed on it (`runs/compact.rst`).
 
 The block is also signed off in two earlier releases. Release 1.1 is commit 87a84c4:
 run E5 in `runs/runs.rst`, a clean clone of that commit built from an empty
@@ -40,9 +52,12 @@ timing model check of all five models included. The figures of the
 following table come from F5, the release 1.0.1 build; those of release 1.1
 are in its section below.
 
-The RTL is frozen as of commit 6ef8d2c. The outline, derived from 53%
-starting utilization at 1.5 : 1 in section 8 of `doc/plan.rst`, is a core of
-205.740 x 137.160 um in a die of 210.060 x 141.480 um.
+The RTL of releases 1.0 to 2.0 was frozen as of commit 6ef8d2c, and
+release 1.1's ECO was a set of patches in `eco/`. The sources now hold that
+ECO and release 2.1's two mends. The outline of release 1.0.1, derived from
+53% starting utilization at 1.5 : 1 in section 8 of `doc/plan.rst`, is a
+core of 205.740 x 137.160 um in a die of 210.060 x 141.480 um, whose aspect
+is 1.485 : 1 (the Outline row below).
 
 The following table lists the targets of the specification against what
 run F5 measured. Timing through the SRAMs rests on their typical-only views
@@ -68,7 +83,7 @@ widened by a 10% cell derate, so those paths are estimates.
 | Symbol latency                           | fixed, at most 24 cycles    | 22 in every run                        | bench                    |
 | No SLVT instance                         | none at any checkpoint      | none in 12 checkpoints and 2 netlists  | `check_no_slvt.sh`       |
 | Starting utilization                     | 53%                         | 52.0% at the floorplan                 | `check_floorplan.tcl`    |
-| Outline                                  | 1.5 : 1, frozen             | 210.060 x 141.480 um die, 1.500        | sign-off goal, own check |
+| Outline                                  | 1.5 : 1, frozen             | 210.060 x 141.480 um die, 1.485 : 1 (core 1.500); missed, met in release 2.1 | `check_floorplan.tcl` |
 | Timing abstract for the top level        | hand-off view               | 5 pairs, at most 0.01 ps optimistic    | `check_abstract.tcl`     |
 
 The power figure adds each macro's configured 4 mW (64x256, 128x64) or
@@ -76,22 +91,87 @@ The power figure adds each macro's configured 4 mW (64x256, 128x64) or
 than the 26 mW that the specification's figures sum to, and the IR drop is
 conservative for that reason.
 
-Closed: every target above, the hand-off views with a max and a min timing
-model for each mode and corner and their check, the planted faults, and
-releases 1.0, 1.0.1, 1.1 (the `FREEZE` ECO below) and 2.0 (the compact
-derivative, release build K3).
-Open: nothing is pending in `signoff/pending`. The DRC deck of the command
-checks 66 of the die's 330 windows, and timing through the SRAMs rests on
-typical-only views. What the model check leaves out is listed in
-`runs/views.rst`, section 4, and what the ECO leaves unchecked in
-`runs/eco.rst`, section 7: among it, two clock buffers of the release flow
-are named after a memory address, so their names differ between builds.
-Open in release 2.0 (`runs/compact.rst`, section 11): the decap total is an
-estimate and its report names the wrong bound, the spares were not
-exercised by a metal-only change, and CI takes 31.7 minutes, over the
-20-minute aim.
+Closed: every target above but the outline, which releases 1.0 to 2.0
+missed in their die and release 2.1 meets; the hand-off views with a max
+and a min timing model for each mode and corner and their check; the
+planted faults; the two faults of release 2.0 in the RTL; and releases 1.0,
+1.0.1, 1.1 (the `FREEZE` ECO below) and 2.0 (the compact derivative,
+release build K3).
+Open: release 2.1's one routing marker (`signoff/pending`), and its clean
+release build, which has not been run. The DRC deck of the command checks a fifth of the die's
+windows, and timing through the SRAMs rests on typical-only views. What the
+model check leaves out is listed in `runs/views.rst`, section 4, and what
+the ECO leaves unchecked in `runs/eco.rst`, section 7: among it, two clock
+buffers of the release flow are named after a memory address, so their
+names differ between builds. Open in releases 2.0 and 2.1
+(`runs/compact.rst`, section 11, and `runs/respin.rst`): the decap total is
+an estimate and its report names the wrong bound, the spares were not
+exercised by a metal-only change, and CI took 31.7 minutes at release 2.0,
+over the 20-minute aim.
 
 ## Releases
+
+### Release 2.1
+
+Release 2.1 is the derivative of release 2.0 built again from its RTL, with
+three changes and no other. The framer starts the discard of owed beats at
+every inspecting edge at which beats are owed, unless the beat of the edge
+before was taken there (section 4.1 of `doc/interface.rst`), and starts no
+dummy frame while beats are owed. The ready outputs of the symbol inputs,
+the report port and the ring input are gated with their domain's
+synchronized reset (sections 7.4 and 9). The north margin of the die is a
+third of the others (`NORTH_MARGIN` = 0.720 um), so that the die is
+190.620 x 127.080 um, 1.500 : 1, and the floorplan check tests the die's
+aspect as well as the core's (section 10.1 of `doc/plan.rst`). The sources
+now hold release 1.1's ECO, so `rtl/` is synthesized directly. The bench
+gained the tests `owed_discard`, `owed_after_payload` and
+`reset_ready_sym`, `_rpt` and `_ring`, which open the frames and reset runs,
+and each fails on the RTL before the mends (`runs/respin.rst`, section 1).
+
+The development run L2 ran `make compact-signoff SIGNOFF_FLAGS=--record`
+on the sources of commit e014dc0 (the RTL of commit b58dbc5). Its views
+and model checks (all five pairs at most 0.01 ps optimistic) and every
+project script passed: the shift simulation of 16 chains with the spares
+left out, the clock report, the floorplan and scan check (aspect 1.5000 for
+core and die), the SLVT ban, the four-state run, and the failing cases of
+the spare, decap, floorplan and model checks. The sign-off command had ended
+every check but `faults` and `record` when this commit was made: all
+passed but `routing`, four of the five planted faults had been caught and
+the fifth (a gate-level fault) was still being run. The failed item is
+
+    fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: clk_sym_trunk_14737 and clk_sym_trunk_24736 at 95.286 48.991 um
+
+and release 2.1 is not signed off until a rerouted database passes. The
+figures of the following table come from that run (`runs/respin.rst`,
+section 5), against release 2.0's development run K1.
+
+| Figure                                   | Limit or goal        | Release 2.0 (K1)       | Release 2.1 (L2)       |
+|------------------------------------------|----------------------|------------------------|------------------------|
+| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 29 passed | routing failed (1 marker); every other check that had ended passed |
+| Die                                      | 1.5 : 1, at most 24,500 um2 | 190.620 x 128.520 um, 1.483 : 1 | 190.620 x 127.080 um, 1.500 : 1, 24,224 um2 |
+| `clk_sym` setup at SS, `func`            | met                  | +25.7 ps               | +1.3 ps                |
+| Setup at TT and FF, `func`               | met                  | +311.4, +418.8 ps      | +286.9, +405.4 ps      |
+| Hold at FF, both modes                   | met                  | +10.3 ps               | +10.5 ps               |
+| `clk_sym` insertion, skew at SS          | 350 ps, 80 ps        | 318.6 ps, 51.1 ps      | 305.9 ps, 60.8 ps      |
+| Static IR drop, worst rail               | 3%                   | 0.82%                  | 0.82%                  |
+| Power at the workload                    | -                    | 60.97 mW               | passed, figure not read              |
+| Wire length                              | -                    | 357,556 um             | not read               |
+| Synthesized cells                        | about 50,000         | 47,462                 | 47,555                 |
+| Spare cells, decap cells                 | -                    | 611 in 47 clusters, 1,135 | 611 in 47 clusters, 943 |
+| Routing markers                          | none                 | 0                      | 1 (M5 spacing)         |
+| Surviving mutants                        | each gets a test     | 3                      | 4                      |
+
+The worst setup path at SS runs from the sequencer's `PLAN_READY` sample
+to the `u_coef_bank1` macro, and the worst hold path at FF ends at a
+prefilter coefficient flop's scan input. The fourth surviving mutant
+inverts `answered` in the ring node's refusal term; a trial test did not
+kill it, and it is listed with the others in `runs/respin.rst`, section 6.
+
+![Release 2.1 with spares and decap](doc/respin_marked.png)
+
+The picture marks the 611 spare cells in red and the 943 decap cells in
+blue on the routed derivative of run L2 (`flow/layout_marked.py`);
+`doc/respin_layout.png` is the plain layout.
 
 ### Release 2.0
 
@@ -156,11 +236,12 @@ the congestion map of its global route (`make compact-map-grt`, scaled to
 1200 pixels with ImageMagick).
 
 What stays open in release 2.0 is listed in `runs/compact.rst`, section 11.
-Releases 1.0.1 and 1.1 were not rebuilt in this job: their stage inputs are
-byte for byte those of commit 87a84c4, which `make release-stamps`
-(`scripts/release_stamps.sh`) shows by building the content stamps of all
-18 release stages at both commits (section 7 of the record), and they keep
-the two address-named clock buffers, which only the derivative renames.
+At commit 75cf2be the stage inputs of releases 1.0.1 and 1.1 are byte for
+byte those of commit 87a84c4, which `make release-stamps`
+(`scripts/release_stamps.sh`, whose rules run at that commit) shows by
+building the content stamps of all 18 release stages at both commits
+(section 7 of the record), and they keep the two address-named clock
+buffers, which only the derivative renames.
 
 ### Release 1.1
 
@@ -259,25 +340,23 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, and in its flow slot the release 2.0 derivative
-(`make compact-ci`): the synthesis of release 1.1's patched copy, the
+checks on the RTL with `signoff/grapnel_mod_c.toml`, and in its flow slot
+the derivative (`make compact-ci`): the synthesis of `rtl/`, the
 derivative's flow through global placement with its spares,
-`signoff run --early` with `signoff/grapnel_mod_c.toml`, the floorplan,
-scan chain and spare check, the scan shift simulation and the no-SLVT
-check, then the four-state simulation, each with a case that must fail.
-A clean clone of commit fd90f54, with an empty `build/` and an empty
-`HOME`, passed `.ci/run` in 1,903 s (31.7 minutes), alone on the machine;
-the derivative's global placement sets that time. The bench, coverage and mutant
-groups run on the release and then, in the same slot, on the patched copy
-of release 1.1 with `signoff/grapnel_mod_eco.toml`. The groups run beside
-the flow, at pinned thread counts of 3, 3 and 4 for bench, coverage and
-mutants and 4 for the flow. Before the flow slot moved to the derivative,
-CI passed on commit 87a84c4, release 1.1, in 800 s (13.3 minutes); a clean clone of commit 4e70353 took 806 s while
-an 8-thread routing run shared the machine. Commit 703d049, without the
-release 1.1 groups, took 776 s.
+`signoff run --early`, the floorplan, scan chain and spare check, the scan
+shift simulation and the no-SLVT check, then the four-state simulation,
+each with a case that must fail. The groups run beside the flow, at pinned
+thread counts of 3, 3 and 4 for bench, coverage and mutants and 4 for the
+flow. A clean clone of commit fd90f54 (release 2.0's sources, with the
+bench, coverage and mutant groups run twice, on the release and on release
+1.1's patched copy), with an empty `build/` and an empty `HOME`, passed
+`.ci/run` in 1,903 s (31.7 minutes), alone on the machine; the derivative's
+global placement sets that time. CI has not been timed on a clean clone at
+this commit. Before the flow slot moved to the derivative, CI passed on
+commit 87a84c4, release 1.1, in 800 s (13.3 minutes).
 
-`make compact-signoff` builds release 2.0, the derivative, from a clean
-checkout in `build/compact`: synthesis of the patched copy, the release
+`make compact-signoff` builds release 2.1, the derivative, from a clean
+checkout in `build/compact`: synthesis of `rtl/`, the release
 stages with the derivative's outline, its own stages for spares, the
 renaming of the macro clock buffers, decap and the free-site reports, the
 post-route round with the decap count checked, fill and GDS; then its
@@ -287,30 +366,28 @@ no-SLVT, four-state, spare table), the failing cases of the spare and
 decap checks, and the sign-off command with `signoff/grapnel_mod_c.toml`
 (`SIGNOFF_FLAGS` as below). `make compact-map` and `make compact-map-grt`
 write congestion maps of the placed and globally routed derivative (they
-need the GUI, run off screen), and `make release-stamps` compares the
-content stamps of every release stage with those of release 1.1.
+need the GUI, run off screen).
 
-`make signoff` builds everything from a clean checkout to GDS (synthesis,
-floorplan, power grid, placement with scan and the scan enable tree, clock
-tree, repair, routing, the ECO stage with hold repair on extracted wires,
-fill, stream), writes the hand-off views, runs the project's own scripts: the scan shift simulation of the
-final netlist, the four-state reset simulation, the `clk_sym` insertion and
-skew report on extracted wires, the floorplan, scan and utilization check of
-the final database, and the no-SLVT check, and then the sign-off command
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` runs the
-release bars). Each stage is redone only when the content of its inputs
-changes.
+`make signoff` runs the same flow in release 1.0's larger outline, with
+`signoff/grapnel_mod.toml`: synthesis, floorplan, power grid, placement
+with scan and the scan enable tree, clock tree, repair, routing, the ECO
+stage with hold repair on extracted wires, fill, stream, the hand-off
+views, the project's own scripts (the scan shift simulation of the final
+netlist, the four-state reset simulation, the `clk_sym` insertion and skew
+report on extracted wires, the floorplan, scan and utilization check, and
+the no-SLVT check) and the sign-off command. At this commit it builds the
+current RTL there, which is no release. `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` from a run, and `--release` runs the release bars. Each
+stage is redone only when the content of its inputs changes.
 
-`make eco-signoff` rebuilds release 1.0.1 as above, synthesizes the
-patched copy with the release script, derives and proves the patch and runs
-its failing case (`make eco-patch-bad`), applies it to the routed database,
-writes the views of the ECO database with their checks, runs the project's
-scripts on it (shift simulation with the new chains, clock report, floorplan
-and scan check, no-SLVT, four-state on the patched RTL) and then the sign-off
-command with `signoff/grapnel_mod_eco.toml` (`SIGNOFF_FLAGS` as for
-`make signoff`). `make signoff` still signs off release 1.0.1 with its own
-configuration. The ECO needs `pip` to install `python-sat` into
-`build/eco/python`.
+Release 1.0.1 is built by `make signoff` at commit 703d049, and release 1.1
+by `make eco-signoff` at commit 87a84c4: it rebuilds release 1.0.1,
+synthesizes the patched copy, derives and proves the patch, applies it to
+the routed database and signs it off with `signoff/grapnel_mod_eco.toml`,
+and needs `pip` to install `python-sat`. Its rules (`eco/eco.mk`) and
+patches stay in `eco/` but are no longer part of this build, since the
+sources hold the ECO; `signoff/grapnel_mod_eco.toml` likewise runs at that
+commit.
 
 `make views` writes the hand-off views of the final database into
 `build/flow/views`: a max and a min Liberty model of `func` at SS, TT and FF
@@ -337,8 +414,10 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
   clock latencies at three corners, budgets, resets, scan chains, power and
   the hand-off views.
 - `doc/plan.rst`, section 8: the outline and RTL freeze; section 10: the
-  release 2.0 derivative.
+  derivative of releases 2.0 and 2.1.
 - `runs/compact.rst`: the record of the derivative, with the comparison of
   releases 1.1 and 2.0.
+- `runs/respin.rst`: the record of release 2.1, with its mends, tests and
+  runs.
 - `runs/`: the table of runs and the records of runs that decided something,
   with `runs/signoff.csv` holding the recorded sign-off figures.
