@@ -151,7 +151,7 @@ $(OUT)/5_4_route.odb: $(OUT)/5_4_route.md5 $(OUT)/5_3_grt.odb
 ECO_VARS = ECO_HOLD_MARGIN_PS CLOCK_RC_LAYERS
 
 $(OUT)/5_5_eco.md5: FORCE $(OUT)/5_4_route.md5
-	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
+	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/rule_spacing.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
 
 # Extraction in a session of its own, because it rewrites the wires' patches.
 # A route that stops with DRT-1231 is run again in a new session with the

@@ -197,7 +197,7 @@ $(C_OUT)/5_4_route.odb: $(C_OUT)/5_4_route.md5 $(C_OUT)/5_3_grt.odb
 	$(call run_c_stage,flow/site_report.tcl,5_4_sites,STAGE_INPUT=$(C_OUT)/5_4_route.odb SITE_REPORT=$(C_OUT)/reports/sites_5_4_route.txt)
 
 $(C_OUT)/5_5_eco.md5: FORCE $(C_OUT)/5_4_route.md5
-	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/site_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(C_OUT)/5_4_route.md5)
+	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/rule_spacing.tcl flow/site_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(C_OUT)/5_4_route.md5)
 
 # The release's post-route round with its DRT-1231 retry, then the free
 # sites again: the decap count must not change.

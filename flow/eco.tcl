@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/rule_spacing.tcl
 
 load_lefs
 load_corners {SS FF}
@@ -116,6 +117,16 @@ if {[file isfile $reroute_path]} {
     }
 }
 
+# Nets nearer to a wide wire of the clock trunk than the spacing table
+# asks are rerouted, kept out of that band by obstructions, and the trunk
+# rule's spacing is raised to the table's figure (flow/rule_spacing.tcl).
+set raised [raise_rule_spacing]
+set spacing_places [rule_spacing_places]
+foreach place $spacing_places {
+    set net [lindex $place 0]
+    dict set nets [$net getName] $net
+}
+
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -128,14 +139,22 @@ puts "eco: [dict size $nets] nets rerouted"
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
+set spacing_obstructions [rule_spacing_obstructions $spacing_places]
 global_route -end_incremental
 detailed_route -output_drc $flow_out/reports/5_5_eco_drc.rpt \
     -droute_end_iter 64 -or_seed 1 -verbose 1
+foreach obstruction $spacing_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 set handle [open $flow_out/reports/5_5_eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $handle]]
 close $handle
 if {$markers > 0} {
     error "eco: $markers routing markers left"
+}
+set near [rule_spacing_places]
+if {[llength $near] > 0} {
+    error "eco: [llength $near] places left nearer to a wide rule wire than the spacing table asks"
 }
 write_stage 5_5_eco
