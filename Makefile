@@ -17,7 +17,7 @@ TAPS     ?= 2
 PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 export TAPS
 
-.PHONY: ci ci-function ci-bench ci-coverage ci-mutants ci-checks fourstate check-slvt all kit synth floorplan pdn gpl place cts repair grt route eco final views \
+.PHONY: ci ci-function ci-bench ci-coverage ci-mutants ci-checks fourstate check-slvt check-rule-spacing-bad all kit synth floorplan pdn gpl place cts repair grt route eco final views \
         views-lib views-sdc views-lef views-netlist views-spef views-gds check-lef check-abstract check-abstract-bad \
         ir ci-flow early check-floorplan scan-shift scan-shift-bad signoff signoff-scripts \
         check-floorplan-bad check-flow-bad clean-flow FORCE
@@ -489,6 +489,17 @@ check-slvt: $(SYNTH_NETLIST) $(OUT)/4_1_gpl.odb
 	  echo "check_no_slvt passed a netlist with an SLVT cell"; exit 1; fi
 	echo "check_no_slvt rejected the SLVT cell as expected"
 
+# The post-route round's check beside wide rule wires, on a block of two
+# nets drawn in the kit's technology (tests/cases/rule_spacing_near.tcl).
+check-rule-spacing-bad: kit
+	mkdir -p $(BAD)
+	if $(OPENROAD) tests/cases/rule_spacing_near.tcl > $(BAD)/rule_spacing.log 2>&1; then \
+	  echo "the post-route round's spacing check passed a wire 60 nm from a wide rule wire"; exit 1; fi
+	grep -E '^rule spacing case: a wire 72 nm from the wide wire passes' $(BAD)/rule_spacing.log
+	grep -E '^rule spacing: near on M5 at 9\.972 3\.988 um is nearer than 0\.072 um to trunk' $(BAD)/rule_spacing.log
+	grep -E 'eco: 1 places left nearer to a wide rule wire' $(BAD)/rule_spacing.log
+	echo "the post-route round's spacing check rejected the near wire as expected"
+
 # The SLVT check runs in the flow slot, on the derivative's netlist and
 # placement.
-ci-checks: fourstate
+ci-checks: fourstate check-rule-spacing-bad
