@@ -153,12 +153,14 @@ proc rule_spacing_places {} {
 }
 
 # Routing obstructions that keep a rerouted neighbour out of the band that
-# the spacing table reserves beside a wide wire: a strip at the layer's
-# default spacing from the wire, on the side that faces the neighbour, as
-# thick as the required spacing less twice the default, and as long as the
-# neighbour's metal with the required spacing at both ends. The router
-# keeps the default spacing to it, and so the required spacing to the wire.
-# Returns the obstructions, to be removed after routing.
+# the spacing table reserves beside a wide wire: a strip on the side that
+# faces the neighbour, from the required spacing to the layer's default
+# spacing off the wire, and as long as the neighbour's metal with the
+# required spacing at both ends. Metal in the strip is a short, which the
+# router does not leave; a strip only as thick as the required spacing less
+# twice the default, which counts on the router keeping the default spacing
+# to it, left the neighbour's via in place in a trial. Returns the
+# obstructions, to be removed after routing.
 proc rule_spacing_obstructions {places} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -169,7 +171,7 @@ proc rule_spacing_obstructions {places} {
         lassign $wire k0 l0 k1 l1
         set layer [$tech findLayer $layer_name]
         set d [$layer getSpacing]
-        set t [expr {max($sp - 2 * $d, 1)}]
+        set t [expr {$sp - $d}]
         if {$x1 <= $k0} {
             set box [list [expr {$k0 - $d - $t}] [expr {$y0 - $sp}] [expr {$k0 - $d}] [expr {$y1 + $sp}]]
         } elseif {$x0 >= $k1} {
