@@ -151,11 +151,13 @@ $(OUT)/5_4_route.odb: $(OUT)/5_4_route.md5 $(OUT)/5_3_grt.odb
 ECO_VARS = ECO_HOLD_MARGIN_PS CLOCK_RC_LAYERS
 
 $(OUT)/5_5_eco.md5: FORCE $(OUT)/5_4_route.md5
-	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/rule_spacing.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
+	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/eco_spacing.tcl flow/rule_spacing.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
 
 # Extraction in a session of its own, because it rewrites the wires' patches.
 # A route that stops with DRT-1231 is run again in a new session with the
-# pin's net listed for rerouting, up to three attempts.
+# pin's net listed for rerouting, up to three attempts. Nets left nearer to
+# a wide rule wire than the spacing table asks are rerouted in up to two
+# further sessions, and the third fails on any left (flow/eco_spacing.tcl).
 $(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.md5 $(OUT)/5_4_route.odb
 	$(call run_stage,flow/eco_extract.tcl,5_5_extract)
 	rm -f $(OUT)/5_5_eco.reroute
@@ -168,6 +170,12 @@ $(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.md5 $(OUT)/5_4_route.odb
 	  if [ -z "$$pin" ]; then exit 1; fi; \
 	  echo "5_5_eco attempt $$attempt: $$pin lost its access point" | tee -a $(LOGS)/5_5_eco_attempts.log; \
 	  echo "$$pin" >> $(OUT)/5_5_eco.reroute; \
+	done; \
+	exit 1
+	for round in 1 2 3; do \
+	  log=$(LOGS)/5_5_spacing_$$round.log; \
+	  ECO_SPACING_ROUND=$$round ECO_SPACING_ROUNDS=3 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_spacing.tcl 2>&1 | tee $$log || exit 1; \
+	  if grep -q '^eco spacing: round [0-9]*, no metal' $$log; then exit 0; fi; \
 	done; \
 	exit 1
 

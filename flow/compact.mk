@@ -197,10 +197,11 @@ $(C_OUT)/5_4_route.odb: $(C_OUT)/5_4_route.md5 $(C_OUT)/5_3_grt.odb
 	$(call run_c_stage,flow/site_report.tcl,5_4_sites,STAGE_INPUT=$(C_OUT)/5_4_route.odb SITE_REPORT=$(C_OUT)/reports/sites_5_4_route.txt)
 
 $(C_OUT)/5_5_eco.md5: FORCE $(C_OUT)/5_4_route.md5
-	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/rule_spacing.tcl flow/site_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(C_OUT)/5_4_route.md5)
+	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/eco_spacing.tcl flow/rule_spacing.tcl flow/site_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(C_OUT)/5_4_route.md5)
 
-# The release's post-route round with its DRT-1231 retry, then the free
-# sites again: the decap count must not change.
+# The release's post-route round with its DRT-1231 retry and its spacing
+# rounds beside the trunk, then the free sites again: the decap count must
+# not change.
 $(C_OUT)/5_5_eco.odb: $(C_OUT)/5_5_eco.md5 $(C_OUT)/5_4_route.odb
 	$(call run_c_stage,flow/eco_extract.tcl,5_5_extract)
 	rm -f $(C_OUT)/5_5_eco.reroute
@@ -213,6 +214,12 @@ $(C_OUT)/5_5_eco.odb: $(C_OUT)/5_5_eco.md5 $(C_OUT)/5_4_route.odb
 	  if [ -z "$$pin" ]; then exit 1; fi; \
 	  echo "5_5_eco attempt $$attempt: $$pin lost its access point" | tee -a $(C_LOGS)/5_5_eco_attempts.log; \
 	  echo "$$pin" >> $(C_OUT)/5_5_eco.reroute; \
+	done; \
+	exit 1
+	for round in 1 2 3; do \
+	  log=$(C_LOGS)/5_5_spacing_$$round.log; \
+	  $(C_ENV) ECO_SPACING_ROUND=$$round ECO_SPACING_ROUNDS=3 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_spacing.tcl 2>&1 | tee $$log || exit 1; \
+	  if grep -q '^eco spacing: round [0-9]*, no metal' $$log; then exit 0; fi; \
 	done; \
 	exit 1
 	$(call run_c_stage,flow/site_report.tcl,5_5_sites,STAGE_INPUT=$(C_OUT)/5_5_eco.odb SITE_REPORT=$(C_OUT)/reports/sites_5_5_eco.txt)

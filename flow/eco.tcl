@@ -139,47 +139,22 @@ puts "eco: [dict size $nets] nets rerouted"
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# Detailed routing of the nets without wires; the obstructions are removed
-# after it, and any marker left fails the stage.
-proc route_changed {obstructions} {
-    global flow_out
-    detailed_route -output_drc $flow_out/reports/5_5_eco_drc.rpt \
-        -droute_end_iter 64 -or_seed 1 -verbose 1
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    set handle [open $flow_out/reports/5_5_eco_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-    if {$markers > 0} {
-        error "eco: $markers routing markers left"
-    }
-}
-
 set spacing_obstructions [rule_spacing_obstructions $spacing_places]
 global_route -end_incremental
-route_changed $spacing_obstructions
+detailed_route -output_drc $flow_out/reports/5_5_eco_drc.rpt \
+    -droute_end_iter 64 -or_seed 1 -verbose 1
+foreach obstruction $spacing_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
-# A rerouted net can come near a wide wire again. Up to two more rounds
-# reroute such nets along their guides, behind obstructions.
-for {set round 1} {$round <= 2} {incr round} {
-    set spacing_places [rule_spacing_places]
-    if {[llength $spacing_places] == 0} {
-        break
-    }
-    set again [dict create]
-    foreach place $spacing_places {
-        set net [lindex $place 0]
-        dict set again [$net getName] $net
-    }
-    dict for {name net} $again {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: spacing round $round, [dict size $again] nets rerouted"
-    route_changed [rule_spacing_obstructions $spacing_places]
+set handle [open $flow_out/reports/5_5_eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+if {$markers > 0} {
+    error "eco: $markers routing markers left"
 }
-set near [rule_spacing_places]
-if {[llength $near] > 0} {
-    error "eco: [llength $near] places left nearer to a wide rule wire than the spacing table asks"
-}
+
+# Nets that the route brought nearer to a wide rule wire than the spacing
+# table asks are rerouted in flow/eco_spacing.tcl, in sessions of their own.
+rule_spacing_places
 write_stage 5_5_eco
