@@ -42,6 +42,21 @@ mkdir -p $(@D)
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# $(1) stage folder, $(2) log folder, $(3) environment
+define run_spacing_rounds
+rm -f $(1)/5_6_spacing.odb
+mkdir -p $(2) $(1)/reports
+for round in 1 2 3; do \
+  input=$(1)/5_6_spacing.odb; [ -f $$input ] || input=$(1)/5_5_eco.odb; \
+  log=$(2)/5_6_spacing_$$round.log; start=$$SECONDS; \
+  $(3) STAGE_INPUT=$$input ECO_SPACING_ROUND=$$round ECO_SPACING_ROUNDS=3 THREADS=$(ROUTE_THREADS) \
+    $(OPENROAD) flow/eco_spacing.tcl 2>&1 | tee $$log || exit 1; \
+  echo "5_6_spacing round $$round took $$((SECONDS - start)) s" | tee -a $$log; \
+  if grep -q '^eco spacing: round [0-9]*, no metal' $$log; then exit 0; fi; \
+done; \
+exit 1
+endef
+
 define run_stage
 mkdir -p $(LOGS) $(OUT)/reports
 start=$$SECONDS; $(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log; \
@@ -151,13 +166,11 @@ $(OUT)/5_4_route.odb: $(OUT)/5_4_route.md5 $(OUT)/5_3_grt.odb
 ECO_VARS = ECO_HOLD_MARGIN_PS CLOCK_RC_LAYERS
 
 $(OUT)/5_5_eco.md5: FORCE $(OUT)/5_4_route.md5
-	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/eco_spacing.tcl flow/rule_spacing.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
+	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/rule_spacing.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
 
 # Extraction in a session of its own, because it rewrites the wires' patches.
 # A route that stops with DRT-1231 is run again in a new session with the
-# pin's net listed for rerouting, up to three attempts. Nets left nearer to
-# a wide rule wire than the spacing table asks are rerouted in up to two
-# further sessions, and the third fails on any left (flow/eco_spacing.tcl).
+# pin's net listed for rerouting, up to three attempts.
 $(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.md5 $(OUT)/5_4_route.odb
 	$(call run_stage,flow/eco_extract.tcl,5_5_extract)
 	rm -f $(OUT)/5_5_eco.reroute
@@ -172,17 +185,20 @@ $(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.md5 $(OUT)/5_4_route.odb
 	  echo "$$pin" >> $(OUT)/5_5_eco.reroute; \
 	done; \
 	exit 1
-	for round in 1 2 3; do \
-	  log=$(LOGS)/5_5_spacing_$$round.log; \
-	  ECO_SPACING_ROUND=$$round ECO_SPACING_ROUNDS=3 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_spacing.tcl 2>&1 | tee $$log || exit 1; \
-	  if grep -q '^eco spacing: round [0-9]*, no metal' $$log; then exit 0; fi; \
-	done; \
-	exit 1
 
-$(OUT)/6_final.md5: FORCE $(OUT)/5_5_eco.md5
-	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(OUT)/5_5_eco.md5)
+$(OUT)/5_6_spacing.md5: FORCE $(OUT)/5_5_eco.md5
+	$(call update_stamp,flow/eco_spacing.tcl flow/rule_spacing.tcl $(COMMON_FILES),$(COMMON_VARS) $(ROUTE_VARS),$(OUT)/5_5_eco.md5)
 
-$(OUT)/6_final.odb: $(OUT)/6_final.md5 $(OUT)/5_5_eco.odb
+# Nets nearer to a wide rule wire than the spacing table asks are rerouted
+# in up to two sessions, each reading the database before it, and the
+# third fails on any left (flow/eco_spacing.tcl).
+$(OUT)/5_6_spacing.odb: $(OUT)/5_6_spacing.md5 $(OUT)/5_5_eco.odb
+	$(call run_spacing_rounds,$(OUT),$(LOGS),)
+
+$(OUT)/6_final.md5: FORCE $(OUT)/5_6_spacing.md5
+	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(OUT)/5_6_spacing.md5)
+
+$(OUT)/6_final.odb: $(OUT)/6_final.md5 $(OUT)/5_6_spacing.odb
 	$(call run_stage,flow/final.tcl,6_final)
 	$(PYTHON) flow/stream.py $(OUT)/6_final.def $(KIT_DIR)/lefs.txt $(KIT_DIR)/gds.txt $(DESIGN) $(OUT)/6_final.gds \
 	  2>&1 | tee $(LOGS)/6_stream.log
@@ -193,6 +209,7 @@ repair: $(OUT)/5_2_repair.odb
 grt: $(OUT)/5_3_grt.odb
 route: $(OUT)/5_4_route.odb
 eco: $(OUT)/5_5_eco.odb
+spacing: $(OUT)/5_6_spacing.odb
 final: $(OUT)/6_final.odb
 
 floorplan: $(OUT)/2_floorplan.odb
@@ -431,7 +448,7 @@ FINAL := $(OUT)/scan_final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 CHECKPOINTS   := 1_synth 2_floorplan 3_pdn 4_1_gpl 4_2_place 5_1_cts 5_2_func 5_2_repair \
-                 5_3_grt 5_4_route 5_5_eco 6_final
+                 5_3_grt 5_4_route 5_5_eco 5_6_spacing 6_final
 
 signoff: final views signoff-scripts
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)

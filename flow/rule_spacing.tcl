@@ -41,6 +41,27 @@ proc raise_rule_spacing {} {
     return $raised
 }
 
+# Sets the spacing of every rule layer wider than the layer's default to
+# the layer's default spacing. Returns the list of {layer_rule spacing}
+# to set back.
+proc lower_rule_spacing {} {
+    set kept {}
+    foreach rule [[ord::get_db_block] getNonDefaultRules] {
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth] &&
+                [$layer_rule getSpacing] > [$layer getSpacing]} {
+                lappend kept [list $layer_rule [$layer_rule getSpacing]]
+                $layer_rule setSpacing [$layer getSpacing]
+            }
+        }
+    }
+    return $kept
+}
+
 # Boxes of a net's routed wire as {layer xmin ymin xmax ymax}, via cuts
 # left out and via metal included.
 proc wire_boxes {net} {
