@@ -42,21 +42,6 @@ mkdir -p $(@D)
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(1) stage folder, $(2) log folder, $(3) environment
-define run_spacing_rounds
-rm -f $(1)/5_6_spacing.odb
-mkdir -p $(2) $(1)/reports
-for round in 1 2 3; do \
-  input=$(1)/5_6_spacing.odb; [ -f $$input ] || input=$(1)/5_5_eco.odb; \
-  log=$(2)/5_6_spacing_$$round.log; start=$$SECONDS; \
-  $(3) STAGE_INPUT=$$input ECO_SPACING_ROUND=$$round ECO_SPACING_ROUNDS=3 THREADS=$(ROUTE_THREADS) \
-    $(OPENROAD) flow/eco_spacing.tcl 2>&1 | tee $$log || exit 1; \
-  echo "5_6_spacing round $$round took $$((SECONDS - start)) s" | tee -a $$log; \
-  if grep -q '^eco spacing: round [0-9]*, no metal' $$log; then exit 0; fi; \
-done; \
-exit 1
-endef
-
 define run_stage
 mkdir -p $(LOGS) $(OUT)/reports
 start=$$SECONDS; $(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log; \
@@ -187,13 +172,12 @@ $(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.md5 $(OUT)/5_4_route.odb
 	exit 1
 
 $(OUT)/5_6_spacing.md5: FORCE $(OUT)/5_5_eco.md5
-	$(call update_stamp,flow/eco_spacing.tcl flow/rule_spacing.tcl $(COMMON_FILES),$(COMMON_VARS) $(ROUTE_VARS),$(OUT)/5_5_eco.md5)
+	$(call update_stamp,flow/eco_spacing.tcl flow/rule_spacing.tcl flow/rule_spacing_move.tcl $(COMMON_FILES),$(COMMON_VARS) $(ROUTE_VARS),$(OUT)/5_5_eco.md5)
 
-# Nets nearer to a wide rule wire than the spacing table asks are rerouted
-# in up to two sessions, each reading the database before it, and the
-# third fails on any left (flow/eco_spacing.tcl).
+# Metal nearer to a wide rule wire than the spacing table asks is moved out
+# of the band (flow/eco_spacing.tcl).
 $(OUT)/5_6_spacing.odb: $(OUT)/5_6_spacing.md5 $(OUT)/5_5_eco.odb
-	$(call run_spacing_rounds,$(OUT),$(LOGS),)
+	$(call run_stage,flow/eco_spacing.tcl,5_6_spacing,STAGE_INPUT=$(OUT)/5_5_eco.odb)
 
 $(OUT)/6_final.md5: FORCE $(OUT)/5_6_spacing.md5
 	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(OUT)/5_6_spacing.md5)

@@ -223,11 +223,11 @@ $(C_OUT)/5_5_eco.odb: $(C_OUT)/5_5_eco.md5 $(C_OUT)/5_4_route.odb
 	echo "decap cells: $$before before and after the post-route round"
 
 $(C_OUT)/5_6_spacing.md5: FORCE $(C_OUT)/5_5_eco.md5
-	$(call update_stamp,flow/eco_spacing.tcl flow/rule_spacing.tcl $(COMMON_FILES),$(COMMON_VARS) $(ROUTE_VARS),$(C_OUT)/5_5_eco.md5)
+	$(call update_stamp,flow/eco_spacing.tcl flow/rule_spacing.tcl flow/rule_spacing_move.tcl $(COMMON_FILES),$(COMMON_VARS) $(ROUTE_VARS),$(C_OUT)/5_5_eco.md5)
 
-# The release's spacing rounds beside the trunk.
+# The release's spacing stage beside the trunk.
 $(C_OUT)/5_6_spacing.odb: $(C_OUT)/5_6_spacing.md5 $(C_OUT)/5_5_eco.odb
-	$(call run_spacing_rounds,$(C_OUT),$(C_LOGS),$(C_ENV))
+	$(call run_c_stage,flow/eco_spacing.tcl,5_6_spacing,STAGE_INPUT=$(C_OUT)/5_5_eco.odb)
 
 $(C_OUT)/6_final.md5: FORCE $(C_OUT)/5_6_spacing.md5
 	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py flow/layout_marked.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(C_OUT)/5_6_spacing.md5)

@@ -3,61 +3,48 @@
 # ============================================================================
 #
 # The post-route round's router can leave other nets' metal nearer to a wide
-# wire of the clock trunk than the spacing table asks (flow/rule_spacing.tcl).
-# Each such net is rerouted here behind obstructions, in a session of its
-# own: a second detailed_route in the round's session did not see
-# obstructions made after its first. The make rules run this script up to
-# ECO_SPACING_ROUNDS times, each on the database that the one before wrote;
-# in the last, any place left fails the stage.
+# wire of the clock trunk than the spacing table asks, and rerouting such a
+# net put its via back at the same place, with the rule's spacing raised
+# and behind obstructions alike. This stage moves that metal out of the band
+# instead (flow/rule_spacing_move.tcl), then requires that no such place is left
+# and that the router's own check finds no marker around the moved metal.
 
 source flow/common.tcl
 source flow/rule_spacing.tcl
+source flow/rule_spacing_move.tcl
 
 load_lefs
 read_db $::env(STAGE_INPUT)
 
-set round $::env(ECO_SPACING_ROUND)
+set block [ord::get_db_block]
 set places [rule_spacing_places]
 if {[llength $places] == 0} {
-    puts "eco spacing: round $round, no metal nearer to a wide rule wire than the spacing table asks"
+    puts "eco spacing: no metal nearer to a wide rule wire than the spacing table asks"
     write_stage 5_6_spacing
     exit 0
 }
-if {$round >= $::env(ECO_SPACING_ROUNDS)} {
-    error "eco spacing: [llength $places] places left nearer to a wide rule wire than the spacing table asks"
+set moved [rule_spacing_move $places $flow_out/reports]
+puts "eco spacing: [llength $moved] nets moved"
+
+set left [rule_spacing_places]
+if {[llength $left] > 0} {
+    error "eco spacing: [llength $left] places left nearer to a wide rule wire than the spacing table asks"
 }
 
-global_route -start_incremental
-set nets [dict create]
+# the router's check in a window of 2 um around each place
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set index 0
 foreach place $places {
-    set net [lindex $place 0]
-    dict set nets [$net getName] $net
+    lassign [lindex $place 2] x0 y0 x1 y1
+    set report $flow_out/reports/5_6_spacing_drc_$index.rpt
+    set category spacing_$index
+    drt::check_drc -box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] \
+        [expr {$x1 + $reach}] [expr {$y1 + $reach}]] -output_file $report -marker_name $category
+    set markers [[$block findMarkerCategory $category] getMarkerCount]
+    if {$markers > 0} {
+        error "eco spacing: $markers routing markers around the moved metal, $report"
+    }
+    incr index
 }
-dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco spacing: round $round, [dict size $nets] nets rerouted"
-
-# The router keeps a rule's spacing between a rule wire and an obstruction,
-# so while the obstructions stand at the layer's default spacing from the
-# wide wires, the rules' spacing is the default.
-set kept [lower_rule_spacing]
-set obstructions [rule_spacing_obstructions $places]
-global_route -end_incremental
-detailed_route -output_drc $flow_out/reports/5_6_spacing_drc.rpt \
-    -droute_end_iter 64 -or_seed 1 -verbose 1
-foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
-foreach pair $kept {
-    lassign $pair layer_rule spacing
-    $layer_rule setSpacing $spacing
-}
-
-set handle [open $flow_out/reports/5_6_spacing_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $handle]]
-close $handle
-if {$markers > 0} {
-    error "eco spacing: $markers routing markers left"
-}
+puts "eco spacing: no marker around the moved metal in $index windows"
 write_stage 5_6_spacing
