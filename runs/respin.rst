@@ -12,9 +12,12 @@ specification's aspect of 1.5 : 1. The sources now hold release 1.1's ECO
 (the patches in ``eco/`` were applied to ``rtl/``, ``model/``, ``tb/`` and
 ``design.json``), so the derivative synthesizes ``rtl/`` with the release
 script. The runs of this record are L1, a layout of the first form of the
-framer's mend that the new bench test rejected, and L2, the development run
-of release 2.1. Both ran in ``build/compact`` at 4 threads, detailed
-routing and the post-route round at 8.
+framer's mend that the new bench test rejected, L2, the development run
+of release 2.1, whose sign-off found one spacing marker beside the clock
+trunk, and L3, which repeated L2's post-route round with the mend of that
+marker and a new spacing stage after it. All ran in ``build/compact`` at 4
+threads, detailed routing, the post-route round and the spacing stage
+at 8.
 
 1 Faults and mends
 ==================
@@ -135,13 +138,11 @@ fault, was still being run. ``routing`` failed one item::
 
 The two nets are ``clk_sym`` trunk nets with non-default rules
 (``clock_trunk`` and ``CTS_NDR_4``). At that point the trunk net runs
-vertically on M5 at x = 95.340 um from 1.980 to 62.172 um, and the other
-net lands a via on M5 at x = 95.244 um, 96 nm from it. The router reported
-no violation at the end of detailed routing or of the post-route round, so
-the marker stands in ``signoff/pending`` with its figure; rerouting one of
-the two nets on the routed database, as the post-route round already does
-for pins that lose their access point, is the next step. L1 passed
-``routing`` with the same flow. The worst path of each mode and corner,
+vertically on M5 at x = 95.340 um from 1.980 to 62.172 um, 48 nm wide, and
+the other net has a via stack (M4 to M6) at x = 95.244 um whose M5 metal
+ends 60 nm from the trunk wire. The router reported no violation at the end
+of detailed routing or of the post-route round. L1 passed ``routing`` with
+the same flow. Section 6 gives the cause and the mend. The worst path of each mode and corner,
 from the sign-off command's reports on extracted wires with 5% OCV, is
 given in the following table.
 
@@ -159,19 +160,147 @@ The static drop was 0.82% on VDD and 0.76% on VSS; the power check
 passed, and its figure was not read before the command ended. The mutant check passed with four survivors: the
 three of release 1.1 (the prefilter's H marks, the H framer's ``stray``
 flag and the sweep's end compare) and the inverted ``answered`` of the
-ring node's refusal term (section 6). The bench passed its 12 runs on the
+ring node's refusal term (section 8). The bench passed its 12 runs on the
 RTL and its gate-level runs on both netlists.
 
 
-6 Not checked, and open
+6 Run L3: spacing beside the trunk
+==================================
+
+The clock trunk's rule (``clock_trunk``, made in ``flow/cts.tcl``) doubles
+width and spacing on M5 to M7: 48 nm wide and 48 nm apart on M5, 64 and
+64 nm on M6 and M7. The spacing table of each of those layers asks 72 nm
+beside any wire wider than the layer's default width. The router kept only
+the rule's spacing beside the trunk, and its own check did not see the
+place: ``drt::check_drc`` in a 10 um window around it on L2's final
+database gave no marker, with the rule's M5 spacing at 48 nm and raised to
+72 nm alike. The neighbour came there in the post-route round: on L2's
+detailed route no metal stood nearer to a trunk wire than 72 nm, and the
+round's reroute of the 157 nets beside its four new hold cells put the via
+stack of ``clk_sym_trunk_24736`` at x = 95.244 um.
+
+Three ways of rerouting the neighbour were tried and none was kept:
+
+* With the trunk rule's spacing raised to 72 nm, a reroute of the one net
+  on L2's post-route database (17 minutes, 0 markers) put the via stack
+  back at x = 95.244 um.
+* With an obstruction in the band beside the trunk, rerouted in the
+  post-route round's own session after its first route (two attempts of
+  L3, with a strip 24 nm thick and then 48 nm thick): the second
+  ``detailed_route`` of the session printed no region query and put the
+  via stack back at the same place.
+* The same in a session of its own, on L2's post-route database, with the
+  rule's spacing as it was and lowered to the layer's default: three M5
+  spacing markers stayed through the router's iterations. Both trials were
+  stopped before the router ended, so their marker reports were not read.
+
+The mend has two parts. The post-route round (``flow/eco.tcl``) raises the
+trunk rule's spacing on M5 to M7 to the table's 72 nm, so that the final
+database and its DEF carry the figure that the layers ask, and lists
+before its route any metal of another net nearer than that to a wide rule
+wire (none in L3). A new stage after it, ``5_6_spacing``
+(``flow/eco_spacing.tcl``), lists such metal again and moves each point of
+the neighbour's route that lies in the band to the first track of the
+layer that leaves the table's spacing, with the segments and vias at that
+point (``flow/rule_spacing_move.tcl``); the route is written back through
+DEF. It fails when any place is left or when the router's check finds a
+marker in a 2 um window around a moved place. The check's failing case,
+``make check-rule-spacing-bad`` (``tests/cases/rule_spacing_near.tcl``, in
+CI), draws a 48 nm rule wire on M5 with a plain wire 72 nm from it, which
+passes, and one 60 nm from it, which the check lists and rejects::
+
+    rule spacing: near on M5 at 9.972 3.988 um is nearer than 0.072 um to trunk
+    Error: rule_spacing_near.tcl, 65 eco: 1 places left nearer to a wide rule wire than the spacing table asks
+
+L3 is ``make compact-final`` on L2's detailed route at commit 18bb341; its
+post-route round ran at commit ad933ee, whose inputs to that stage are
+byte for byte the same. The post-route round repeated L2's exactly (4 new or
+resized cells, 157 nets rerouted, 1,020 s) and listed the one place after
+its route::
+
+    rule spacing: clk_sym_trunk_24736 on M5 at 95.232 48.960 um is nearer than 0.072 um to clk_sym_trunk_14737
+
+The spacing stage moved the via stack to x = 95.232 um (the M4 and M6
+pieces that meet it 12 nm longer), found no place left and no marker in
+its windows, and took 31 s; the final stage took 30 s.
+
+7 Sign-off of L3
+================
+
+After the final stage, ``make compact-views compact-scripts
+compact-spares-bad compact-decap-bad`` wrote and checked the views (every
+model pair of the five at most 0.01 ps optimistic in setup and hold, both
+failing cases of the model check rejected) and ran the project's scripts:
+``SCAN PASS 16 chains, 2635 bits compared in 532 cycles``, ``PASS
+insertion clk_sym 305.9 ps`` and ``PASS skew clk_sym 60.8 ps``, every line
+of the floorplan and scan check PASS (aspect 1.5000 for core and die,
+``943 decap cells, 0 not fixed``), no SLVT instance in the two netlists and
+13 checkpoints, and the failing cases of the spare and decap checks
+rejected. ``signoff run --only routing`` on the final database passed
+first (199 s). The sign-off command, ``signoff run
+signoff/grapnel_mod_c.toml -j 8 --record``, started at 22:22 and ended
+with::
+
+    SIGNOFF PASS grapnel_mod_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+All 29 applicable checks passed, among them ``routing`` (7 of 7),
+``drc`` (52 of 260 windows), ``lvs``, ``equiv``, ``bench`` (12 runs),
+``gatesim``, ``coverage`` (99.2% of lines, 97.9% of branches), ``mutants``
+(four survivors, those of L2) and ``faults`` (5 of 5 caught, the gate-level
+one included), in 5,218 s. The figures, from the command's report:
+
+================================= ============== ==============
+Figure                            L3             K1
+================================= ============== ==============
+Setup at SS, ``func`` (ps)        +1.3           +25.7
+Setup at TT and FF, ``func`` (ps) +286.9, +405.4 +311.4, +418.8
+Hold at FF, both modes (ps)       +10.5          +10.3
+Setup at SS, ``scan_shift`` (ns)  +6.31          -
+Static IR drop, worst rail        0.82%          0.82%
+Power at the workload (mW)        60.95          60.97
+Of it in macros (mW)              44.70          -
+Wire length (um)                  367,326        357,556
+Cell area (um2)                   7,064          7,020
+Synthesized cells                 47,547         47,462
+Clock slew at TT (ps)             40.8           -
+================================= ============== ==============
+
+The notes of the command are those that L2's run had printed when it was
+stopped, and ``faults`` added one: the project's copies for the planted
+faults leave out 104 built files of over 1 MB, and all five faults were
+caught with those copies. Its figures were written to
+``runs/signoff.csv`` for ``grapnel_mod_c`` (``--record``), so ``record``
+was not applicable; a release build compares against them.
+``clock_corners.tcl`` and ``pin_table.tcl`` on L3's final database gave
+the datasheet's tables of section 11 unchanged.
+
+8 Not checked, and open
 =======================
 
 * No release build of a clean clone has been run for release 2.1; its
-  figures are those of the development run L2.
-* CI has not been timed on a clean clone at this commit. Its function slot
-  now runs the bench, coverage and mutant groups once, where release 2.0
-  ran them twice, and its flow slot is unchanged, so the 31.7 minutes of
-  release 2.0 is an upper estimate that no run confirms.
+  figures are those of the development run L3.
+* CI passed in 1,118 s (18.6 minutes) on commit 932ee7b, where its function
+  slot runs the bench, coverage and mutant groups once; release 2.0's took
+  31.7 minutes. The later commits add the spacing check's failing case,
+  which takes seconds; CI was not timed again.
+* The post-route round still puts obstructions in the band beside the
+  trunk for nets that it finds there before its own route (none in L3).
+  In the third trial of section 6, a route with such obstructions kept
+  three M5 markers (where they lay was not read), so such a case would
+  likely fail the round on markers rather than be mended; the spacing
+  stage after the round moves metal and needs no obstruction. The comment
+  above ``rule_spacing_obstructions`` in ``flow/rule_spacing.tcl`` says
+  that the router does not leave metal in the strip, which that trial
+  contradicts; the file is an input of the post-route round, so it was
+  left as L3 ran it, together with the unused ``lower_rule_spacing``. The trunk's rule is still made at the tree stage with the
+  doubled spacing, and the post-route round raises it, so detailed routing
+  works with 48 nm beside the trunk on M5. ``drt::check_drc`` does not see
+  the table's spacing beside the trunk, so the spacing stage's own list
+  (``flow/rule_spacing.tcl``) is the only check of it before sign-off.
+* The spacing stage moves points of a route by DEF text; it was run on one
+  place (a via stack moved 12 nm along M4 and M6) and on the failing case,
+  and other shapes of places (a wire along the trunk, a place beside a
+  horizontal wide wire on M6) have not been met.
 * A fourth mutant survives: ``answered`` inverted in the waiting term of
   the ring node's ``refuse`` (``rtl/ring_slave.v``), which changes the
   status of an own request that meets the start of ``rst_sym_n`` after the
@@ -185,7 +314,8 @@ RTL and its gate-level runs on both netlists.
   the fourth edge. No rule of the interface specification names that edge
   for an output valid.
 * The post-route round left 1.3 ps of setup and 0.0 ps of hold on its own
-  reports, far less than K1's 25.7 and 6.0 ps.
+  reports, far less than K1's 25.7 and 6.0 ps; sign-off read +1.3 ps of
+  setup at SS in L3.
 * Everything that section 11 of the derivative's record lists stays open:
   the decap total is an estimate and its report names the wrong bound, the
   spares were not exercised by a metal-only change, no dynamic drop was

@@ -37,6 +37,7 @@ K2     2     sign-off   +25.7    0        +10.3     0        0     7,020     cle
 K3     2     sign-off   +25.7    0        +10.3     0        0     7,020     clean build, release 2.0
 L1     2     final      +13.1    -        +0.1      0        0     -         release 2.1, first framer mend
 L2     2     sign-off   +1.3     0        +10.5     0        0     -         release 2.1, 1 routing marker
+L3     2     sign-off   +1.3     0        +10.5     0        0     7,064     release 2.1, signed off
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -64,4 +65,7 @@ sign-off figures are given in the record, section 8.
 The L runs are release 2.1, the derivative with two RTL faults mended in a
 die of 1.5 : 1, recorded in ``runs/respin.rst``. L1 laid out the first form
 of the framer's mend, which a new bench test rejected, and its figures are
-the post-route round's on extracted wires; L2 is the development run.
+the post-route round's on extracted wires. L2 is the development run,
+whose sign-off failed one spacing item beside the clock trunk, and L3
+repeated its post-route round on L2's detailed route with the spacing
+stage after it, and was signed off.

@@ -17,20 +17,20 @@ grapnel_mod,timed_endpoints,26589
 grapnel_mod,wire_length_um,354620
 grapnel_mod_c,bench_latency_cycles,22
 grapnel_mod_c,bench_symbols_per_cycle,1
-grapnel_mod_c,cell_area_um2,7019.92
+grapnel_mod_c,cell_area_um2,7063.98
 grapnel_mod_c,core_area_um2,23138.5
-grapnel_mod_c,die_area_um2,24498.5
+grapnel_mod_c,die_area_um2,24224
 grapnel_mod_c,excepted_endpoints,714
 grapnel_mod_c,exceptions,23
-grapnel_mod_c,hold_slack_ns,0.010257
+grapnel_mod_c,hold_slack_ns,0.010461
 grapnel_mod_c,latency_spread_cycles,0
 grapnel_mod_c,max_delays_ns,15.111
 grapnel_mod_c,period_ns,1.111
-grapnel_mod_c,power_mw,60.9659
-grapnel_mod_c,setup_slack_ns,0.025715
-grapnel_mod_c,synth_cells,47462
-grapnel_mod_c,timed_endpoints,26585
-grapnel_mod_c,wire_length_um,357556
+grapnel_mod_c,power_mw,60.9498
+grapnel_mod_c,setup_slack_ns,0.001292
+grapnel_mod_c,synth_cells,47547
+grapnel_mod_c,timed_endpoints,26589
+grapnel_mod_c,wire_length_um,367326
 grapnel_mod_eco,bench_latency_cycles,22
 grapnel_mod_eco,bench_symbols_per_cycle,1
 grapnel_mod_eco,cell_area_um2,6985.18

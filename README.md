@@ -23,14 +23,18 @@ two faults of release 2.0 mended and a die of the specification's aspect,
 beats that an underrun or a cut frame left owed even when no beat is
 presented at the inspecting edge, where release 2.0 started a dummy frame,
 and `s_axis_*_tready`, `rpt_ready` and `ring_in_ready` are 0 from the first
-edge at which the logic behind the port is in reset. The development run L2 of commit e014dc0's sources, with
-`make compact-signoff SIGNOFF_FLAGS=--record`, met every timing, power,
-DRC, LVS, bench, mutant and model check that had ended when this commit
-was made (`faults` and `record` had not), but the sign-off command's
-`routing` check found one M5 spacing marker between two `clk_sym` trunk
-nets, which the router had not reported, so release 2.1 is **not signed
-off**. The marker stands in `signoff/pending`; rerouting one of the two
-nets on the routed database is the next step.
+edge at which the logic behind the port is in reset. The development run
+L3 (the sources of commit 18bb341 on the detailed route of run L2) gave
+**SIGNOFF PASS grapnel_mod_c** with `signoff run
+signoff/grapnel_mod_c.toml -j 8 --record` after `make compact-final
+compact-views compact-scripts compact-spares-bad compact-decap-bad`, the
+steps of `make compact-signoff` with the sign-off command at 8 jobs, and
+every project script passed on it. L3 differs from L2, whose sign-off
+failed one M5 spacing item beside the `clk_sym` trunk, by a new flow stage
+that moves such metal out of the band that the layer's spacing table keeps
+beside the trunk's 48 nm wires; it moved one via stack by 12 nm. No clean
+release build of release 2.1 has been run, so its figures are those of the
+development run.
 The mends, their tests and the runs are recorded in `runs/respin.rst`.
 
 Release 2.0 is commit 75cf2be, the same derivative with the two faults and
@@ -94,11 +98,11 @@ conservative for that reason.
 Closed: every target above but the outline, which releases 1.0 to 2.0
 missed in their die and release 2.1 meets; the hand-off views with a max
 and a min timing model for each mode and corner and their check; the
-planted faults; the two faults of release 2.0 in the RTL; and releases 1.0,
+planted faults; the two faults of release 2.0 in the RTL; releases 1.0,
 1.0.1, 1.1 (the `FREEZE` ECO below) and 2.0 (the compact derivative,
-release build K3).
-Open: release 2.1's one routing marker (`signoff/pending`), and its clean
-release build, which has not been run. The DRC deck of the command checks a fifth of the die's
+release build K3); and release 2.1's development run L3, signed off.
+Open: release 2.1's clean release build, which has not been run, so
+release 2.1 has no release commit yet. The DRC deck of the command checks a fifth of the die's
 windows, and timing through the SRAMs rests on typical-only views. What the
 model check leaves out is listed in `runs/views.rst`, section 4, and what
 the ECO leaves unchecked in `runs/eco.rst`, section 7: among it, two clock
@@ -106,8 +110,12 @@ buffers of the release flow are named after a memory address, so their
 names differ between builds. Open in releases 2.0 and 2.1
 (`runs/compact.rst`, section 11, and `runs/respin.rst`): the decap total is
 an estimate and its report names the wrong bound, the spares were not
-exercised by a metal-only change, and CI took 31.7 minutes at release 2.0,
-over the 20-minute aim.
+exercised by a metal-only change, and the post-route round still puts
+obstructions in the way of nets that it finds beside the trunk before its
+route, which the router could not end markers with in a trial
+(`runs/respin.rst`, section 8). CI took 31.7 minutes at release 2.0, over
+the 20-minute aim, and passed in 1,118 s (18.6 minutes) at commit 932ee7b,
+where its function groups run once.
 
 ## Releases
 
@@ -129,48 +137,60 @@ gained the tests `owed_discard`, `owed_after_payload` and
 and each fails on the RTL before the mends (`runs/respin.rst`, section 1).
 
 The development run L2 ran `make compact-signoff SIGNOFF_FLAGS=--record`
-on the sources of commit e014dc0 (the RTL of commit b58dbc5). Its views
-and model checks (all five pairs at most 0.01 ps optimistic) and every
-project script passed: the shift simulation of 16 chains with the spares
-left out, the clock report, the floorplan and scan check (aspect 1.5000 for
-core and die), the SLVT ban, the four-state run, and the failing cases of
-the spare, decap, floorplan and model checks. The sign-off command had ended
-every check but `faults` and `record` when this commit was made: all
-passed but `routing`, four of the five planted faults had been caught and
-the fifth (a gate-level fault) was still being run. The failed item is
+on the sources of commit e014dc0 (the RTL of commit b58dbc5). Every check
+that ended passed but `routing`, which found one M5 spacing marker: a via
+stack of the `clk_sym` tree's root net 60 nm from the trunk's 48 nm wire,
+where the layer's spacing table asks 72 nm beside a wire that wide. The
+trunk's non-default rule doubles the default spacing (48 nm), and the
+router keeps only that. The flow now raises the rule's spacing to the
+table's figure in the post-route round, and a new stage after it,
+`5_6_spacing` (`flow/eco_spacing.tcl`), lists other nets' metal within
+that figure of a wide rule wire, moves it to the first track outside the
+band, and fails on any place left or any router marker around it. Its
+failing case is `make check-rule-spacing-bad`, in CI
+(`runs/respin.rst`, section 6).
 
-    fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: clk_sym_trunk_14737 and clk_sym_trunk_24736 at 95.286 48.991 um
+L3 ran the post-route round again on L2's detailed route (it repeated
+L2's, 4 new cells and 157 nets rerouted), the spacing stage moved the one
+via stack from x = 95.244 to 95.232 um, and the final stage, views,
+model checks (all five pairs at most 0.01 ps optimistic) and every project
+script passed: the shift simulation of 16 chains with the spares left
+out, the clock report, the floorplan and scan check (aspect 1.5000 for
+core and die), the SLVT ban on 13 checkpoints and two netlists, the
+four-state run, and the failing cases of the spare, decap, floorplan and
+model checks. The sign-off command then gave
 
-and release 2.1 is not signed off until a rerouted database passes. The
-figures of the following table come from that run (`runs/respin.rst`,
-section 5), against release 2.0's development run K1.
+    SIGNOFF PASS grapnel_mod_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-| Figure                                   | Limit or goal        | Release 2.0 (K1)       | Release 2.1 (L2)       |
+The figures of the following table come from L3's sign-off reports
+(`runs/respin.rst`, section 7), against release 2.0's development run K1.
+
+| Figure                                   | Limit or goal        | Release 2.0 (K1)       | Release 2.1 (L3)       |
 |------------------------------------------|----------------------|------------------------|------------------------|
-| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 29 passed | routing failed (1 marker); every other check that had ended passed |
+| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
 | Die                                      | 1.5 : 1, at most 24,500 um2 | 190.620 x 128.520 um, 1.483 : 1 | 190.620 x 127.080 um, 1.500 : 1, 24,224 um2 |
 | `clk_sym` setup at SS, `func`            | met                  | +25.7 ps               | +1.3 ps                |
 | Setup at TT and FF, `func`               | met                  | +311.4, +418.8 ps      | +286.9, +405.4 ps      |
 | Hold at FF, both modes                   | met                  | +10.3 ps               | +10.5 ps               |
 | `clk_sym` insertion, skew at SS          | 350 ps, 80 ps        | 318.6 ps, 51.1 ps      | 305.9 ps, 60.8 ps      |
 | Static IR drop, worst rail               | 3%                   | 0.82%                  | 0.82%                  |
-| Power at the workload                    | -                    | 60.97 mW               | passed, figure not read              |
-| Wire length                              | -                    | 357,556 um             | not read               |
-| Synthesized cells                        | about 50,000         | 47,462                 | 47,555                 |
+| Power at the workload                    | -                    | 60.97 mW               | 60.95 mW               |
+| Wire length                              | -                    | 357,556 um             | 367,326 um             |
+| Synthesized cells                        | about 50,000         | 47,462                 | 47,547                 |
 | Spare cells, decap cells                 | -                    | 611 in 47 clusters, 1,135 | 611 in 47 clusters, 943 |
-| Routing markers                          | none                 | 0                      | 1 (M5 spacing)         |
+| Planted faults                           | each caught          | 5 of 5                 | 5 of 5                 |
 | Surviving mutants                        | each gets a test     | 3                      | 4                      |
 
 The worst setup path at SS runs from the sequencer's `PLAN_READY` sample
 to the `u_coef_bank1` macro, and the worst hold path at FF ends at a
 prefilter coefficient flop's scan input. The fourth surviving mutant
 inverts `answered` in the ring node's refusal term; a trial test did not
-kill it, and it is listed with the others in `runs/respin.rst`, section 6.
+kill it, and it is listed with the others in `runs/respin.rst`, section 8.
 
 ![Release 2.1 with spares and decap](doc/respin_marked.png)
 
 The picture marks the 611 spare cells in red and the 943 decap cells in
-blue on the routed derivative of run L2 (`flow/layout_marked.py`);
+blue on the routed derivative of run L3 (`flow/layout_marked.py`);
 `doc/respin_layout.png` is the plain layout.
 
 ### Release 2.0
