@@ -281,8 +281,9 @@ the datasheet's tables of section 11 unchanged.
   figures are those of the development run L3.
 * CI passed in 1,118 s (18.6 minutes) on commit 932ee7b, where its function
   slot runs the bench, coverage and mutant groups once; release 2.0's took
-  31.7 minutes. The later commits add the spacing check's failing case,
-  which takes seconds; CI was not timed again.
+  31.7 minutes. ``.ci/run`` on a clean clone of commit c2a56ce, with an
+  empty ``HOME`` and the sign-off run of L3 ended, passed in 753 s on the
+  development machine, the spacing check's failing case included.
 * The post-route round still puts obstructions in the band beside the
   trunk for nets that it finds there before its own route (none in L3).
   In the third trial of section 6, a route with such obstructions kept

@@ -114,15 +114,17 @@ exercised by a metal-only change, and the post-route round still puts
 obstructions in the way of nets that it finds beside the trunk before its
 route, which the router could not end markers with in a trial
 (`runs/respin.rst`, section 8). CI took 31.7 minutes at release 2.0, over
-the 20-minute aim, and passed in 1,118 s (18.6 minutes) at commit 932ee7b,
-where its function groups run once.
+the 20-minute aim; its function groups now run once, and `.ci/run` on a
+clean clone of commit c2a56ce with an empty `HOME` passed in 753 s (12.6
+minutes) on the development machine.
 
 ## Releases
 
 ### Release 2.1
 
 Release 2.1 is the derivative of release 2.0 built again from its RTL, with
-three changes and no other. The framer starts the discard of owed beats at
+three changes to the design and one to the flow (the spacing stage
+below). The framer starts the discard of owed beats at
 every inspecting edge at which beats are owed, unless the beat of the edge
 before was taken there (section 4.1 of `doc/interface.rst`), and starts no
 dummy frame while beats are owed. The ready outputs of the symbol inputs,
