@@ -272,8 +272,9 @@ the prefilter are pipelined to that figure.
 
 The symbol inputs leave 666 ps inside the block, so each goes straight into
 a pin register. The outputs leave 611 ps, so flip-flops drive the pins
-directly (``s_axis_*_tready`` included). The strobe leaves 556 ps and also
-goes straight into a register.
+directly, except that ``s_axis_*_tready`` is its flip-flop gated with the
+synchronized reset. The strobe leaves 556 ps and also goes straight into a
+register.
 
 7.3 Size and area
 -----------------
