@@ -210,11 +210,10 @@ rst_ring_n   clk_ring, clk_sym 30 + 10 ns             40 ns
 ``clk_sym`` enters at the south-west corner, and most of its sinks sit in the
 prefilter toward the centre and east. Two LVT buffers (``BUFx24_ASAP7_75t_L``)
 carry it on a straight line to a tap at the sinks' centroid, the first beside
-the pin and the second at the tap, on nets with double width and spacing
-on M5 to M7. The layers' spacing table asks 72 nm beside a wire that wide,
-more than the doubled spacing that the router keeps, so the post-route round
-raises the rule's spacing to 72 nm and reroutes any net that comes nearer
-(``flow/rule_spacing.tcl``). Below the tap the tree builder makes one tree for the registers and one for
+the pin and the second at the tap, on nets with double spacing on M5 to
+M7. The trunk keeps the layers' own width, because the kit's rules M4.W.3
+to M7.W.3 forbid a wire width that is an even multiple of the minimum.
+Below the tap the tree builder makes one tree for the registers and one for
 the clock gates and macros. Every clock gate is cloned down to 12 registers
 within a 16 um box, so each gate drives its registers directly and all gated
 registers sit one gate level below the tree. A macro clock pin that the

@@ -182,14 +182,15 @@ foreach inst [$block getInsts] {
 }
 puts "clk_sym trunk nets: [lmap net $trunk_nets {$net getName}]"
 
-# Double width and spacing between the trunk buffers, on the clock layers
-# only. M4 may not be drawn at an even multiple of its width, and the
-# port's short net keeps the pin's own width.
+# Double spacing between the trunk buffers, on the clock layers only, at
+# the layers' own width. M4 to M7 may not be drawn at an even multiple of
+# their minimum width (rules M4.W.3 to M7.W.3 of the kit), which a doubled
+# width is, and the port's short net keeps the pin's own width.
 set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
     set layer [$tech findLayer $name]
-    lappend widths $name [expr {2 * [um [$layer getWidth]]}]
+    lappend widths $name [um [$layer getWidth]]
     lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

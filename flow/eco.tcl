@@ -117,9 +117,10 @@ if {[file isfile $reroute_path]} {
     }
 }
 
-# Nets nearer to a wide wire of the clock trunk than the spacing table
-# asks are rerouted, kept out of that band by obstructions, and the trunk
-# rule's spacing is raised to the table's figure (flow/rule_spacing.tcl).
+# Nets nearer to a wide non-default-rule wire than the spacing table asks
+# are rerouted, kept out of that band by obstructions, and the rule's
+# spacing is raised to the table's figure (flow/rule_spacing.tcl). The
+# clock trunk keeps the layers' own width, so no rule wire is wide now.
 set raised [raise_rule_spacing]
 set spacing_places [rule_spacing_places]
 foreach place $spacing_places {
@@ -154,7 +155,7 @@ if {$markers > 0} {
     error "eco: $markers routing markers left"
 }
 
-# Nets that the route brought nearer to a wide rule wire than the spacing
-# table asks are rerouted in flow/eco_spacing.tcl, in sessions of their own.
+# Metal that the route brought nearer to a wide rule wire than the spacing
+# table asks is moved in flow/eco_spacing.tcl, in a session of its own.
 rule_spacing_places
 write_stage 5_5_eco

@@ -3,11 +3,13 @@
 # ============================================================================
 #
 # The post-route round's router can leave other nets' metal nearer to a wide
-# wire of the clock trunk than the spacing table asks, and rerouting such a
+# non-default-rule wire than the spacing table asks, and rerouting such a
 # net put its via back at the same place, with the rule's spacing raised
 # and behind obstructions alike. This stage moves that metal out of the band
 # instead (flow/rule_spacing_move.tcl), then requires that no such place is left
 # and that the router's own check finds no marker around the moved metal.
+# The clock trunk keeps the layers' own width, so the stage finds no wide
+# wire now and writes the database on unchanged.
 
 source flow/common.tcl
 source flow/rule_spacing.tcl

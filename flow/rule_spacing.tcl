@@ -5,13 +5,14 @@
 # A non-default rule that widens a wire past a layer's default width moves
 # that wire into the next row of the layer's spacing table: on M5 to M7 of
 # the kit, any wire wider than the default needs 72 nm to its neighbours.
-# The router keeps the rule's own spacing beside such a wire (double the
-# default: 48 nm on M5, 64 nm on M6 and M7) and does not report a neighbour
-# between that and the table's figure, nor does it keep a raised rule
-# spacing beside a rerouted neighbour's via. These procedures raise each
-# rule's spacing to the table's figure for the rule's width, find the metal
-# of other nets that comes nearer than that to a wide rule wire, and put
-# obstructions in its way while those nets are routed again.
+# The router keeps the rule's own spacing beside such a wire and does not
+# report a neighbour between that and the table's figure, nor does it keep
+# a raised rule spacing beside a rerouted neighbour's via. These procedures
+# raise each rule's spacing to the table's figure for the rule's width, find
+# the metal of other nets that comes nearer than that to a wide rule wire,
+# and put obstructions in its way while those nets are routed again. The
+# clock trunk's rule keeps the layers' own width, so they find no wide wire
+# in this flow.
 
 # Raises every layer spacing that a non-default rule of the block sets to
 # the spacing table's figure for the rule's width on that layer. Returns a dict
