@@ -17,7 +17,7 @@ TAPS     ?= 2
 PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 export TAPS
 
-.PHONY: ci ci-function ci-bench ci-coverage ci-mutants ci-checks fourstate check-slvt check-rule-spacing-bad all kit synth floorplan pdn gpl place cts repair grt route eco final views \
+.PHONY: ci ci-function ci-bench ci-coverage ci-mutants ci-checks fourstate check-slvt check-rule-spacing-bad check-metal-rules-bad metal-rules all kit synth floorplan pdn gpl place cts repair grt route eco final views \
         views-lib views-sdc views-lef views-netlist views-spef views-gds check-lef check-abstract check-abstract-bad \
         ir ci-flow early check-floorplan scan-shift scan-shift-bad signoff signoff-scripts \
         check-floorplan-bad check-flow-bad clean-flow FORCE
@@ -436,6 +436,15 @@ CHECKPOINTS   := 1_synth 2_floorplan 3_pdn 4_1_gpl 4_2_place 5_1_cts 5_2_func 5_
 
 signoff: final views signoff-scripts
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory metal-rules
+
+# The kit's metal rules that the flow's deck leaves out, over the whole die.
+# It runs after the sign-off command, since it fails on the router's gaps at
+# short edges on M1 and M3 (runs/rules.rst).
+metal-rules: $(OUT)/6_final.odb
+	mkdir -p $(LOGS) $(OUT)/reports
+	$(PYTHON) scripts/check_metal_rules.py $(OUT)/6_final.gds $(DESIGN) $(OUT)/reports/metal_rules.txt \
+	  2>&1 | tee $(LOGS)/metal_rules_final.log
 
 signoff-scripts: final fourstate
 	rm -rf $(FINAL)
@@ -509,6 +518,30 @@ check-rule-spacing-bad: kit
 	grep -E 'eco: 1 places left nearer to a wide rule wire' $(BAD)/rule_spacing.log
 	echo "the post-route round's spacing check rejected the near wire as expected"
 
+# The metal rules check on a block drawn exactly at the rules, which must
+# pass, and on the same block with four gaps and widths inside them
+# (tests/cases/metal_rules_near.py).
+CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+
+check-metal-rules-bad:
+	rm -rf $(BAD)/metal_rules
+	mkdir -p $(BAD)/metal_rules
+	$(PYTHON) tests/cases/metal_rules_near.py $(CELL_GDS) $(BAD)/metal_rules/at.gds at
+	$(PYTHON) scripts/check_metal_rules.py $(BAD)/metal_rules/at.gds metal_rules_near \
+	  > $(BAD)/metal_rules/at.log 2>&1 || { cat $(BAD)/metal_rules/at.log; \
+	  echo "check_metal_rules failed a block drawn at the rules"; exit 1; }
+	grep -E '^PASS metal rules: 0 markers by routed metal' $(BAD)/metal_rules/at.log
+	$(PYTHON) tests/cases/metal_rules_near.py $(CELL_GDS) $(BAD)/metal_rules/near.gds near
+	if $(PYTHON) scripts/check_metal_rules.py $(BAD)/metal_rules/near.gds metal_rules_near \
+	  > $(BAD)/metal_rules/near.log 2>&1; then \
+	  echo "check_metal_rules passed gaps and a width inside the rules"; exit 1; fi
+	grep -E '^FAIL M2\.S\.2 tip to side.*: 1 by routed metal' $(BAD)/metal_rules/near.log
+	grep -E '^FAIL M2\.S\.4 tip to tip.*: 1 by routed metal' $(BAD)/metal_rules/near.log
+	grep -E '^FAIL M3\.S\.3 tip to tip.*: 1 by routed metal' $(BAD)/metal_rules/near.log
+	grep -E '^ +M5\.W\.3 at 9\.024 5\.000 um, 48 nm' $(BAD)/metal_rules/near.log
+	grep -E '^FAIL metal rules: 4 markers by routed metal' $(BAD)/metal_rules/near.log
+	echo "check_metal_rules rejected the gaps and the width inside the rules as expected"
+
 # The SLVT check runs in the flow slot, on the derivative's netlist and
 # placement.
-ci-checks: fourstate check-rule-spacing-bad
+ci-checks: fourstate check-rule-spacing-bad check-metal-rules-bad

@@ -76,7 +76,7 @@ C_SETTINGS = SYNTH_NETLIST=$(C_NETLIST) CORE_WIDTH=$(C_CORE_WIDTH) CORE_HEIGHT=$
 C_ENV = FLOW_OUT=$(C_OUT) $(C_SETTINGS)
 
 .PHONY: compact compact-map compact-map-grt compact-place compact-grt compact-route compact-final compact-views compact-scripts \
-        compact-spares-bad compact-decap-bad compact-ci compact-signoff
+        compact-spares-bad compact-decap-bad compact-ci compact-signoff compact-metal-rules
 
 # $(1) script, $(2) log name, $(3) further settings
 define run_c_stage
@@ -337,6 +337,14 @@ compact-ci: $(C_OUT)/4_1_gpl.odb
 # SIGNOFF_FLAGS=--release applies the release bars.
 compact-signoff: compact-final compact-views compact-scripts compact-spares-bad compact-decap-bad
 	signoff run signoff/$(DESIGN)_c.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_c
+	$(MAKE) --no-print-directory compact-metal-rules
+
+# The kit's metal rules that the flow's deck leaves out, after the sign-off
+# command as in the full-size flow
+compact-metal-rules: $(C_OUT)/6_final.odb
+	mkdir -p $(C_LOGS) $(C_OUT)/reports
+	$(PYTHON) scripts/check_metal_rules.py $(C_OUT)/6_final.gds $(DESIGN) $(C_OUT)/reports/metal_rules.txt \
+	  2>&1 | tee $(C_LOGS)/metal_rules_final.log
 
 # ----------------------------------------------------------------------------
 # Release stages unchanged
