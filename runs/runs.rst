@@ -38,6 +38,7 @@ K3     2     sign-off   +25.7    0        +10.3     0        0     7,020     cle
 L1     2     final      +13.1    -        +0.1      0        0     -         release 2.1, first framer mend
 L2     2     sign-off   +1.3     0        +10.5     0        0     -         release 2.1, 1 routing marker
 L3     2     sign-off   +1.3     0        +10.5     0        0     7,064     release 2.1, signed off
+M1     2     sign-off   +5.8     0        +9.8      0        0     6,993     full size, trunk at M5 width
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -69,3 +70,9 @@ the post-route round's on extracted wires. L2 is the development run,
 whose sign-off failed one spacing item beside the clock trunk, and L3
 repeated its post-route round on L2's detailed route with the spacing
 stage after it, and was signed off.
+
+M1 is the full-size block on the sources after release 2.1, with the
+clock trunk at the layers' own width, recorded in ``runs/rules.rst``. It
+was signed off by the command, and the project's check of the kit's metal
+rules over the whole die failed on 22,137 gaps at short edges on M1 and
+M3.

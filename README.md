@@ -37,6 +37,24 @@ release build of release 2.1 has been run, so its figures are those of the
 development run.
 The mends, their tests and the runs are recorded in `runs/respin.rst`.
 
+The clock trunk's non-default rule now keeps the layers' own width and
+doubles only the spacing. Its doubled width (48 nm on M5, 64 nm on M6 and
+M7) broke rules M5.W.3 to M7.W.3 of the kit, which forbid a width that is an
+even multiple of the minimum. The command's deck reads that rule only on
+pieces shorter than 481 nm and in the windows that it draws, so the
+sign-off of L3 did not show it. It was found at one place of the full-size
+block built from commit bec5f3b. Release 2.1's layout carries the 48 nm
+trunk and has not been measured since. The project's
+check of the kit's metal rules over the whole die
+(`scripts/check_metal_rules.py`) measures those widths at every length,
+and the gaps at short edges on M1 to M3 (rules M1.S.1 to M1.S.6), whose
+markers the deck drops. Run M1, the full-size block `grapnel_mod` on
+the sources of commit 25933d0, gave **SIGNOFF PASS grapnel_mod** (30 passed)
+and no width fault on M4 to M7, and the check failed on 22,137 gaps at
+short edges that the router leaves on M1 and M3. Those gaps belong to the
+same five rules that the platform's stock `gcd` block breaks (138 markers).
+The record is `runs/rules.rst`.
+
 Release 2.0 is commit 75cf2be, the same derivative with the two faults and
 a die of 190.620 x 128.520 um (1.483 : 1): run K3 in `runs/runs.rst`, a
 clean clone of that commit built by
@@ -100,9 +118,13 @@ missed in their die and release 2.1 meets; the hand-off views with a max
 and a min timing model for each mode and corner and their check; the
 planted faults; the two faults of release 2.0 in the RTL; releases 1.0,
 1.0.1, 1.1 (the `FREEZE` ECO below) and 2.0 (the compact derivative,
-release build K3); and release 2.1's development run L3, signed off.
+release build K3); release 2.1's development run L3, signed off; and in
+the sources, the trunk's width fault (run M1).
 Open: release 2.1's clean release build, which has not been run, so
-release 2.1 has no release commit yet. The DRC deck of the command checks a fifth of the die's
+release 2.1 has no release commit yet, and its layout, which carries the
+48 nm trunk. The 22,137 gaps at short edges on M1 and M3 of run M1 are a
+miss of the metal rules check, and `make signoff` fails on them after the
+sign-off command. The DRC deck of the command checks a fifth of the die's
 windows, and timing through the SRAMs rests on typical-only views. What the
 model check leaves out is listed in `runs/views.rst`, section 4, and what
 the ECO leaves unchecked in `runs/eco.rst`, section 7: among it, two clock
@@ -115,8 +137,9 @@ obstructions in the way of nets that it finds beside the trunk before its
 route, which the router could not end markers with in a trial
 (`runs/respin.rst`, section 8). CI took 31.7 minutes at release 2.0, over
 the 20-minute aim; its function groups now run once, and `.ci/run` on a
-clean clone of commit c2a56ce with an empty `HOME` passed in 753 s (12.6
-minutes) on the development machine.
+clean clone of commit 25933d0 with an empty `HOME` passed in 1,058 s
+(17.6 minutes) on the development machine, with the metal rules check's
+failing case.
 
 ## Releases
 
@@ -367,14 +390,14 @@ the derivative (`make compact-ci`): the synthesis of `rtl/`, the
 derivative's flow through global placement with its spares,
 `signoff run --early`, the floorplan, scan chain and spare check, the scan
 shift simulation and the no-SLVT check, then the four-state simulation,
-each with a case that must fail. The groups run beside the flow, at pinned
+each with a case that must fail, and the failing cases of the post-route
+round's spacing check and of the metal rules check. The groups run beside the flow, at pinned
 thread counts of 3, 3 and 4 for bench, coverage and mutants and 4 for the
 flow. A clean clone of commit fd90f54 (release 2.0's sources, with the
 bench, coverage and mutant groups run twice, on the release and on release
 1.1's patched copy), with an empty `build/` and an empty `HOME`, passed
 `.ci/run` in 1,903 s (31.7 minutes), alone on the machine; the derivative's
-global placement sets that time. CI has not been timed on a clean clone at
-this commit. Before the flow slot moved to the derivative, CI passed on
+global placement sets that time. Before the flow slot moved to the derivative, CI passed on
 commit 87a84c4, release 1.1, in 800 s (13.3 minutes).
 
 `make compact-signoff` builds release 2.1, the derivative, from a clean
@@ -397,8 +420,12 @@ stage with hold repair on extracted wires, fill, stream, the hand-off
 views, the project's own scripts (the scan shift simulation of the final
 netlist, the four-state reset simulation, the `clk_sym` insertion and skew
 report on extracted wires, the floorplan, scan and utilization check, and
-the no-SLVT check) and the sign-off command. At this commit it builds the
-current RTL there, which is no release. `SIGNOFF_FLAGS=--record` renews
+the no-SLVT check) and the sign-off command, and last the check of the
+kit's metal rules over the whole die (`make metal-rules`,
+`scripts/check_metal_rules.py`), which fails at this commit on the
+router's gaps at short edges (`runs/rules.rst`). `make compact-signoff`
+ends with the same check (`make compact-metal-rules`). At this commit
+`make signoff` builds the current RTL there, which is no release. `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` from a run, and `--release` runs the release bars. Each
 stage is redone only when the content of its inputs changes.
 
