@@ -37,14 +37,12 @@ release build of release 2.1 has been run, so its figures are those of the
 development run.
 The mends, their tests and the runs are recorded in `runs/respin.rst`.
 
-The clock trunk's non-default rule now keeps the layers' own width and
-doubles only the spacing. Its doubled width (48 nm on M5, 64 nm on M6 and
-M7) broke rules M5.W.3 to M7.W.3 of the kit, which forbid a width that is an
-even multiple of the minimum. The command's deck reads that rule only on
-pieces shorter than 481 nm and in the windows that it draws, so the
-sign-off of L3 did not show it. It was found at one place of the full-size
-block built from commit bec5f3b. Release 2.1's layout carries the 48 nm
-trunk and has not been measured since. The project's
+The clock trunk's non-default rule keeps the layers' own width and
+doubles only the spacing, since rules M5.W.3 to M7.W.3 of the kit forbid a
+width that is an even multiple of the minimum. Release 2.1's layout (L3)
+carries a 48 nm trunk, which breaks them, and has not been measured by the
+check below. The command's deck reads those rules only on pieces shorter
+than 481 nm and in the windows that it draws. The project's
 check of the kit's metal rules over the whole die
 (`scripts/check_metal_rules.py`) measures those widths at every length,
 and the gaps at short edges on M1 to M3 (rules M1.S.1 to M1.S.6), whose
