@@ -17,7 +17,7 @@ TAPS     ?= 2
 PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 export TAPS
 
-.PHONY: ci ci-function ci-bench ci-coverage ci-mutants ci-checks fourstate check-slvt check-rule-spacing-bad check-metal-rules-bad metal-rules all kit synth floorplan pdn gpl place cts repair grt route eco final views \
+.PHONY: ci ci-function ci-bench ci-coverage ci-mutants ci-checks fourstate check-slvt check-metal-rules-bad metal-rules all kit synth floorplan pdn gpl place cts repair grt route eco final views \
         views-lib views-sdc views-lef views-netlist views-spef views-gds check-lef check-abstract check-abstract-bad \
         ir ci-flow early check-floorplan scan-shift scan-shift-bad signoff signoff-scripts \
         check-floorplan-bad check-flow-bad clean-flow FORCE
@@ -151,7 +151,7 @@ $(OUT)/5_4_route.odb: $(OUT)/5_4_route.md5 $(OUT)/5_3_grt.odb
 ECO_VARS = ECO_HOLD_MARGIN_PS CLOCK_RC_LAYERS
 
 $(OUT)/5_5_eco.md5: FORCE $(OUT)/5_4_route.md5
-	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/rule_spacing.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
+	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)
 
 # Extraction in a session of its own, because it rewrites the wires' patches.
 # A route that stops with DRT-1231 is run again in a new session with the
@@ -171,18 +171,10 @@ $(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.md5 $(OUT)/5_4_route.odb
 	done; \
 	exit 1
 
-$(OUT)/5_6_spacing.md5: FORCE $(OUT)/5_5_eco.md5
-	$(call update_stamp,flow/eco_spacing.tcl flow/rule_spacing.tcl flow/rule_spacing_move.tcl $(COMMON_FILES),$(COMMON_VARS) $(ROUTE_VARS),$(OUT)/5_5_eco.md5)
+$(OUT)/6_final.md5: FORCE $(OUT)/5_5_eco.md5
+	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(OUT)/5_5_eco.md5)
 
-# Metal nearer to a wide rule wire than the spacing table asks is moved out
-# of the band (flow/eco_spacing.tcl).
-$(OUT)/5_6_spacing.odb: $(OUT)/5_6_spacing.md5 $(OUT)/5_5_eco.odb
-	$(call run_stage,flow/eco_spacing.tcl,5_6_spacing,STAGE_INPUT=$(OUT)/5_5_eco.odb)
-
-$(OUT)/6_final.md5: FORCE $(OUT)/5_6_spacing.md5
-	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(OUT)/5_6_spacing.md5)
-
-$(OUT)/6_final.odb: $(OUT)/6_final.md5 $(OUT)/5_6_spacing.odb
+$(OUT)/6_final.odb: $(OUT)/6_final.md5 $(OUT)/5_5_eco.odb
 	$(call run_stage,flow/final.tcl,6_final)
 	$(PYTHON) flow/stream.py $(OUT)/6_final.def $(KIT_DIR)/lefs.txt $(KIT_DIR)/gds.txt $(DESIGN) $(OUT)/6_final.gds \
 	  2>&1 | tee $(LOGS)/6_stream.log
@@ -193,7 +185,6 @@ repair: $(OUT)/5_2_repair.odb
 grt: $(OUT)/5_3_grt.odb
 route: $(OUT)/5_4_route.odb
 eco: $(OUT)/5_5_eco.odb
-spacing: $(OUT)/5_6_spacing.odb
 final: $(OUT)/6_final.odb
 
 floorplan: $(OUT)/2_floorplan.odb
@@ -432,7 +423,7 @@ FINAL := $(OUT)/scan_final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 CHECKPOINTS   := 1_synth 2_floorplan 3_pdn 4_1_gpl 4_2_place 5_1_cts 5_2_func 5_2_repair \
-                 5_3_grt 5_4_route 5_5_eco 5_6_spacing 6_final
+                 5_3_grt 5_4_route 5_5_eco 6_final
 
 signoff: final views signoff-scripts
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
@@ -507,17 +498,6 @@ check-slvt: $(SYNTH_NETLIST) $(OUT)/4_1_gpl.odb
 	  echo "check_no_slvt passed a netlist with an SLVT cell"; exit 1; fi
 	echo "check_no_slvt rejected the SLVT cell as expected"
 
-# The post-route round's check beside wide rule wires, on a block of two
-# nets drawn in the kit's technology (tests/cases/rule_spacing_near.tcl).
-check-rule-spacing-bad: kit
-	mkdir -p $(BAD)
-	if $(OPENROAD) tests/cases/rule_spacing_near.tcl > $(BAD)/rule_spacing.log 2>&1; then \
-	  echo "the post-route round's spacing check passed a wire 60 nm from a wide rule wire"; exit 1; fi
-	grep -E '^rule spacing case: a wire 72 nm from the wide wire passes' $(BAD)/rule_spacing.log
-	grep -E '^rule spacing: near on M5 at 9\.972 3\.988 um is nearer than 0\.072 um to trunk' $(BAD)/rule_spacing.log
-	grep -E 'eco: 1 places left nearer to a wide rule wire' $(BAD)/rule_spacing.log
-	echo "the post-route round's spacing check rejected the near wire as expected"
-
 # The metal rules check on a block drawn exactly at the rules, which must
 # pass, and on the same block with four gaps and widths inside them
 # (tests/cases/metal_rules_near.py).
@@ -544,4 +524,4 @@ check-metal-rules-bad:
 
 # The SLVT check runs in the flow slot, on the derivative's netlist and
 # placement.
-ci-checks: fourstate check-rule-spacing-bad check-metal-rules-bad
+ci-checks: fourstate check-metal-rules-bad

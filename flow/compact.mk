@@ -197,7 +197,7 @@ $(C_OUT)/5_4_route.odb: $(C_OUT)/5_4_route.md5 $(C_OUT)/5_3_grt.odb
 	$(call run_c_stage,flow/site_report.tcl,5_4_sites,STAGE_INPUT=$(C_OUT)/5_4_route.odb SITE_REPORT=$(C_OUT)/reports/sites_5_4_route.txt)
 
 $(C_OUT)/5_5_eco.md5: FORCE $(C_OUT)/5_4_route.md5
-	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/rule_spacing.tcl flow/site_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(C_OUT)/5_4_route.md5)
+	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl flow/site_report.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(C_OUT)/5_4_route.md5)
 
 # The release's post-route round with its DRT-1231 retry, then the free
 # sites again: the decap count must not change.
@@ -222,17 +222,10 @@ $(C_OUT)/5_5_eco.odb: $(C_OUT)/5_5_eco.md5 $(C_OUT)/5_4_route.odb
 	  echo "decap cells: $${before:-none} before the post-route round, $${after:-none} after"; exit 1; fi; \
 	echo "decap cells: $$before before and after the post-route round"
 
-$(C_OUT)/5_6_spacing.md5: FORCE $(C_OUT)/5_5_eco.md5
-	$(call update_stamp,flow/eco_spacing.tcl flow/rule_spacing.tcl flow/rule_spacing_move.tcl $(COMMON_FILES),$(COMMON_VARS) $(ROUTE_VARS),$(C_OUT)/5_5_eco.md5)
+$(C_OUT)/6_final.md5: FORCE $(C_OUT)/5_5_eco.md5
+	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py flow/layout_marked.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(C_OUT)/5_5_eco.md5)
 
-# The release's spacing stage beside the trunk.
-$(C_OUT)/5_6_spacing.odb: $(C_OUT)/5_6_spacing.md5 $(C_OUT)/5_5_eco.odb
-	$(call run_c_stage,flow/eco_spacing.tcl,5_6_spacing,STAGE_INPUT=$(C_OUT)/5_5_eco.odb)
-
-$(C_OUT)/6_final.md5: FORCE $(C_OUT)/5_6_spacing.md5
-	$(call update_stamp,flow/final.tcl flow/stream.py flow/layout_image.py flow/layout_marked.py $(KIT_DIR)/gds.txt $(COMMON_FILES),$(COMMON_VARS),$(C_OUT)/5_6_spacing.md5)
-
-$(C_OUT)/6_final.odb: $(C_OUT)/6_final.md5 $(C_OUT)/5_6_spacing.odb
+$(C_OUT)/6_final.odb: $(C_OUT)/6_final.md5 $(C_OUT)/5_5_eco.odb
 	rm -rf $(C_OUT)/views $(C_OUT)/abstract
 	$(call run_c_stage,flow/final.tcl,6_final)
 	$(PYTHON) flow/stream.py $(C_OUT)/6_final.def $(KIT_DIR)/lefs.txt $(KIT_DIR)/gds.txt $(DESIGN) $(C_OUT)/6_final.gds \
@@ -274,7 +267,7 @@ compact-views: $(C_OUT)/6_final.odb
 
 C_FINAL       := $(C_OUT)/scan_final
 C_CHECKPOINTS := 1_synth 2_floorplan 3_pdn 4_1_gpl 4_2_place 5_1_cts 5_2_func 5_2_repair \
-                 5_3_grt 5_4_route 5_5_eco 5_6_spacing 6_final
+                 5_3_grt 5_4_route 5_5_eco 6_final
 
 # The project's scripts on the derivative: scan shift of the 16 chains with
 # the spare flops left out, the clock report on extracted wires, the

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/rule_spacing.tcl
 
 load_lefs
 load_corners {SS FF}
@@ -117,17 +116,6 @@ if {[file isfile $reroute_path]} {
     }
 }
 
-# Nets nearer to a wide non-default-rule wire than the spacing table asks
-# are rerouted, kept out of that band by obstructions, and the rule's
-# spacing is raised to the table's figure (flow/rule_spacing.tcl). The
-# clock trunk keeps the layers' own width, so no rule wire is wide now.
-set raised [raise_rule_spacing]
-set spacing_places [rule_spacing_places]
-foreach place $spacing_places {
-    set net [lindex $place 0]
-    dict set nets [$net getName] $net
-}
-
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -140,13 +128,9 @@ puts "eco: [dict size $nets] nets rerouted"
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-set spacing_obstructions [rule_spacing_obstructions $spacing_places]
 global_route -end_incremental
 detailed_route -output_drc $flow_out/reports/5_5_eco_drc.rpt \
     -droute_end_iter 64 -or_seed 1 -verbose 1
-foreach obstruction $spacing_obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
 
 set handle [open $flow_out/reports/5_5_eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $handle]]
@@ -155,7 +139,4 @@ if {$markers > 0} {
     error "eco: $markers routing markers left"
 }
 
-# Metal that the route brought nearer to a wide rule wire than the spacing
-# table asks is moved in flow/eco_spacing.tcl, in a session of its own.
-rule_spacing_places
 write_stage 5_5_eco

@@ -8,8 +8,9 @@
 # and behind obstructions alike. This stage moves that metal out of the band
 # instead (flow/rule_spacing_move.tcl), then requires that no such place is left
 # and that the router's own check finds no marker around the moved metal.
-# The clock trunk keeps the layers' own width, so the stage finds no wide
-# wire now and writes the database on unchanged.
+# Out of the build and CI: the clock trunk's rule keeps the layers' own
+# width, so no rule wire is wide. It runs at commit 0d2125b, where
+# 'make spacing' is stage 5_6_spacing of both flows.
 
 source flow/common.tcl
 source flow/rule_spacing.tcl

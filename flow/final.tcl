@@ -6,7 +6,7 @@ source flow/common.tcl
 
 load_lefs
 load_libs SS
-read_db $flow_out/5_6_spacing.odb
+read_db $flow_out/5_5_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -10,9 +10,10 @@
 # a raised rule spacing beside a rerouted neighbour's via. These procedures
 # raise each rule's spacing to the table's figure for the rule's width, find
 # the metal of other nets that comes nearer than that to a wide rule wire,
-# and put obstructions in its way while those nets are routed again. The
-# clock trunk's rule keeps the layers' own width, so they find no wide wire
-# in this flow.
+# and put obstructions in its way while those nets are routed again.
+# Out of the build and CI: the clock trunk's rule keeps the layers' own
+# width, so no rule wire is wide. It runs at commit 0d2125b, where
+# flow/eco.tcl calls them.
 
 # Raises every layer spacing that a non-default rule of the block sets to
 # the spacing table's figure for the rule's width on that layer. Returns a dict

@@ -4,6 +4,9 @@
 #
 # Used by flow/eco_spacing.tcl with the places that rule_spacing_places
 # (flow/rule_spacing.tcl) finds.
+# Out of the build and CI: the clock trunk's rule keeps the layers' own
+# width, so no rule wire is wide. It runs at commit 0d2125b, where
+# flow/eco_spacing.tcl sources it.
 
 # Moves the neighbour's metal out of the band beside a wide wire: every
 # point of the neighbour's route at the middle of its near box, within the

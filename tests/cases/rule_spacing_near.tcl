@@ -9,6 +9,9 @@
 # the development run L2, and pass it at 72 nm, the spacing table's figure
 # for a wire wider than 24 nm. The script ends with the round's own error
 # when the check lists the near wire.
+# Out of the build and CI: the clock trunk's rule keeps the layers' own
+# width, so no rule wire is wide. It runs at commit 0d2125b, where
+# 'make check-rule-spacing-bad' runs it.
 
 source flow/rule_spacing.tcl
 
