@@ -60,7 +60,7 @@ R8   A strobe before a plan is loaded steps  high     An initialization sweep cl
      start random.                                    coefficient banks. The sequencer stays idle    plan, zero entry)
                                                       with zero coefficients until a plan is
                                                       ready, and a zero entry ends the plan.
-R9   The clock tree from the south-west      high     A two-buffer LVT trunk with a double-width     clock report after the
+R9   The clock tree from the south-west      high     A two-buffer LVT trunk with a double-spacing   clock report after the
      corner misses the 350 ps insertion               rule runs from the pin to the sinks'           tree, first tree 433 ps,
      limit at the far plan banks.                     centroid, its first buffer beside the pin,     final in ``runs/cts.rst``
                                                       and clock nets route on M5 to M7.

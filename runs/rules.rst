@@ -110,10 +110,6 @@ GDS after the sign-off command (``make metal-rules``,
 4 Run M1
 ========
 
-M1 is ``make final`` of the full-size block on the sources of this change,
-in ``build/flow`` from an empty build folder, at 4 threads and 8 for
-detailed routing and the post-route round.
-
 M1 is ``make final views signoff-scripts`` of the full-size block on the
 sources of this change, in ``build/flow`` from an empty build folder, at 4
 threads and 8 for detailed routing and the post-route round, followed by

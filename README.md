@@ -37,12 +37,12 @@ release build of release 2.1 has been run, so its figures are those of the
 development run.
 The mends, their tests and the runs are recorded in `runs/respin.rst`.
 
-The clock trunk's non-default rule keeps the layers' own width and
-doubles only the spacing, since rules M5.W.3 to M7.W.3 of the kit forbid a
-width that is an even multiple of the minimum. Release 2.1's layout (L3)
-carries a 48 nm trunk, which breaks them, and has not been measured by the
-check below. The command's deck reads those rules only on pieces shorter
-than 481 nm and in the windows that it draws. The project's
+The layouts of runs F4, F5, K3 and L3, and release 1.1's ECO on F5, drew
+the `clk_sym` trunk 48 nm wide on M5 and 64 nm on M6 and M7, which breaks
+rules M5.W.3 to M7.W.3 of the kit. The sign-off command's deck did not
+find it: it reads those rules only on pieces shorter than 481 nm and in
+the windows that it draws. The clock trunk's non-default rule now keeps
+the layers' own width and doubles only the spacing. The project's
 check of the kit's metal rules over the whole die
 (`scripts/check_metal_rules.py`) measures those widths at every length,
 and the gaps at short edges on M1 to M3 (rules M1.S.1 to M1.S.6), whose
@@ -92,7 +92,7 @@ widened by a 10% cell derate, so those paths are estimates.
 | Slew, capacitance, fanout                | Liberty limits              | met in every mode and corner           | sign-off                 |
 | `clk_sym` insertion, skew at SS          | 350 ps, 80 ps               | 309.8 ps, 53.6 ps                      | `clock_report.tcl`       |
 | Clock-pin slew at TT                     | 60 ps                       | 42.3 ps                                | sign-off                 |
-| DRC, LVS, routing                        | clean                       | 0 markers beyond stock, LVS clean      | sign-off                 |
+| DRC, LVS, routing                        | clean                       | M5.W.3 to M7.W.3 broken along the clock trunk, LVS clean | sign-off, `check_metal_rules.py` |
 | Static IR drop, per rail                 | 3%                          | 0.84% worst rail (conservative)        | sign-off                 |
 | Power at the workload                    | -                           | 61.1 mW, 44.7 mW of it in macros       | sign-off                 |
 | Scan shift, 16 chains                    | every bit                   | 2,637 bits on 16 chains pass           | `scan_shift_sim.sh`      |
@@ -111,8 +111,9 @@ The power figure adds each macro's configured 4 mW (64x256, 128x64) or
 than the 26 mW that the specification's figures sum to, and the IR drop is
 conservative for that reason.
 
-Closed: every target above but the outline, which releases 1.0 to 2.0
-missed in their die and release 2.1 meets; the hand-off views with a max
+Closed: every target above but DRC, whose M5.W.3 to M7.W.3 fault the
+released layouts carry, and the outline, which releases 1.0 to 2.0 missed
+in their die and release 2.1 meets; the hand-off views with a max
 and a min timing model for each mode and corner and their check; the
 planted faults; the two faults of release 2.0 in the RTL; releases 1.0,
 1.0.1, 1.1 (the `FREEZE` ECO below) and 2.0 (the compact derivative,
@@ -388,8 +389,8 @@ the derivative (`make compact-ci`): the synthesis of `rtl/`, the
 derivative's flow through global placement with its spares,
 `signoff run --early`, the floorplan, scan chain and spare check, the scan
 shift simulation and the no-SLVT check, then the four-state simulation,
-each with a case that must fail, and the failing cases of the post-route
-round's spacing check and of the metal rules check. The groups run beside the flow, at pinned
+each with a case that must fail, and the failing case of the metal rules
+check. The groups run beside the flow, at pinned
 thread counts of 3, 3 and 4 for bench, coverage and mutants and 4 for the
 flow. A clean clone of commit fd90f54 (release 2.0's sources, with the
 bench, coverage and mutant groups run twice, on the release and on release
