@@ -148,7 +148,7 @@ $(OUT)/5_4_route.md5: FORCE $(OUT)/5_3_grt.md5
 $(OUT)/5_4_route.odb: $(OUT)/5_4_route.md5 $(OUT)/5_3_grt.odb
 	$(call run_stage,flow/detail_route.tcl,5_4_route,THREADS=$(ROUTE_THREADS))
 
-ECO_VARS = ECO_HOLD_MARGIN_PS CLOCK_RC_LAYERS
+ECO_VARS = ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS CLOCK_RC_LAYERS
 
 $(OUT)/5_5_eco.md5: FORCE $(OUT)/5_4_route.md5
 	$(call update_stamp,flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) $(COMMON_FILES),$(COMMON_VARS) $(PLACE_VARS) $(ECO_VARS),$(OUT)/5_4_route.md5)

@@ -157,8 +157,10 @@ export SETUP_MARGIN_PS = 40
 export HOLD_MARGIN_PS  = 15
 export SLEW_MARGIN_PCT = 25
 
-# Hold margin of the repair on the extracted routed database, in ps
-export ECO_HOLD_MARGIN_PS = 10
+# Margins of the sizing and hold repair on the extracted routed database,
+# in ps
+export ECO_SETUP_MARGIN_PS = 10
+export ECO_HOLD_MARGIN_PS  = 10
 
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_THREADS    = 8

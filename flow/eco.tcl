@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl   Hold repair at FF on the extracted routed database
+# eco.tcl   Setup sizing and hold repair on the extracted routed database
 # ============================================================================
 
 source flow/common.tcl
@@ -34,12 +34,16 @@ proc report_corners {title} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Setup sizing and hold repair
 # ----------------------------------------------------------------------------
 
-# Repair before routing reached its hold margin on estimated wires, and the
-# extracted clock and port wires took about 12 ps of it at FF. The repair is
-# repeated here on the extracted wires.
+# Repair before routing reached its margins on estimated wires. Routed
+# wires can take more than the setup margin where a small buffer drives a
+# long net, and the extracted clock and port wires took about 12 ps of the
+# hold margin at FF. Cells on paths under the setup margin are sized on the
+# extracted wires, by drive strength and threshold voltage only, so that
+# every net keeps its pins and only the sized cells move; hold is then
+# repaired, without taking setup below 0.
 report_corners "routed database, func, extracted"
 
 set before [dict create]
@@ -48,6 +52,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+report_corners "after setup sizing"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
 
 # Only new cells move in legalization, so no other route goes stale.

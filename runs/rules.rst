@@ -30,9 +30,10 @@ M6 and M7), so it sees only pieces shorter than that, such as the jog at
 the place above, and never the long runs.
 
 The rule now keeps the layers' own width (24 nm on M5, 32 nm on M6 and M7)
-and doubles only the spacing. The post-route round and the spacing stage,
-which kept the spacing table's 72 nm beside wires wider than the default,
-find no such wire now and pass the database on unchanged.
+and doubles only the spacing. The spacing stage and the post-route
+round's rule-spacing steps, which kept the spacing table's 72 nm beside
+wires wider than the default, are out of the build and CI, and run at
+commit 0d2125b.
 
 2 Gaps at short edges
 =====================
