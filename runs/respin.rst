@@ -277,31 +277,22 @@ the datasheet's tables of section 11 unchanged.
 8 Not checked, and open
 =======================
 
-* No release build of a clean clone has been run for release 2.1; its
-  figures are those of the development run L3.
+* No release build of a clean clone with an empty build folder has been
+  run for release 2.1. Its layout is now the development run L5 of the
+  record of the kit's metal rules (``runs/rules.rst``, section 6), with
+  the trunk at the layers' own width; L3's layout draws the 48 nm trunk,
+  which breaks M5.W.3 to M7.W.3.
 * CI passed in 1,118 s (18.6 minutes) on commit 932ee7b, where its function
   slot runs the bench, coverage and mutant groups once; release 2.0's took
   31.7 minutes. ``.ci/run`` on a clean clone of commit c2a56ce, with an
   empty ``HOME`` and the sign-off run of L3 ended, passed in 753 s on the
   development machine, the spacing check's failing case included.
-* The post-route round still puts obstructions in the band beside the
-  trunk for nets that it finds there before its own route (none in L3).
-  In the third trial of section 6, a route with such obstructions kept
-  three M5 markers (where they lay was not read), so such a case would
-  likely fail the round on markers rather than be mended; the spacing
-  stage after the round moves metal and needs no obstruction. The comment
-  above ``rule_spacing_obstructions`` in ``flow/rule_spacing.tcl`` says
-  that the router does not leave metal in the strip, which that trial
-  contradicts; the file is an input of the post-route round, so it was
-  left as L3 ran it, together with the unused ``lower_rule_spacing``. The trunk's rule is still made at the tree stage with the
-  doubled spacing, and the post-route round raises it, so detailed routing
-  works with 48 nm beside the trunk on M5. ``drt::check_drc`` does not see
-  the table's spacing beside the trunk, so the spacing stage's own list
-  (``flow/rule_spacing.tcl``) is the only check of it before sign-off.
-* The spacing stage moves points of a route by DEF text; it was run on one
-  place (a via stack moved 12 nm along M4 and M6) and on the failing case,
-  and other shapes of places (a wire along the trunk, a place beside a
-  horizontal wide wire on M6) have not been met.
+* The spacing stage, the post-route round's rule-spacing steps and their
+  failing case are out of the build and CI since commit eae3d94, since the
+  trunk's rule draws no wide wire; they run at commit 0d2125b. What was
+  open in them there (obstructions that a trial route kept three M5
+  markers beside, the unused ``lower_rule_spacing``, moves by DEF text met
+  on one place only) stays unexercised.
 * A fourth mutant survives: ``answered`` inverted in the waiting term of
   the ring node's ``refuse`` (``rtl/ring_slave.v``), which changes the
   status of an own request that meets the start of ``rst_sym_n`` after the
@@ -314,9 +305,9 @@ the datasheet's tables of section 11 unchanged.
   at the third edge after ``rst_ring_n`` falls; the bench checks it from
   the fourth edge. No rule of the interface specification names that edge
   for an output valid.
-* The post-route round left 1.3 ps of setup and 0.0 ps of hold on its own
-  reports, far less than K1's 25.7 and 6.0 ps; sign-off read +1.3 ps of
-  setup at SS in L3.
+* The post-route round of L3 left 1.3 ps of setup and 0.0 ps of hold on
+  its own reports, far less than K1's 25.7 and 6.0 ps. L5's round sizes
+  cells on paths under 10 ps of setup, and sign-off read +29.2 ps at SS.
 * Everything that section 11 of the derivative's record lists stays open:
   the decap total is an estimate and its report names the wrong bound, the
   spares were not exercised by a metal-only change, no dynamic drop was

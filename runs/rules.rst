@@ -199,19 +199,145 @@ Neither block has a marker in its cell layouts, and the full-size block
 breaks no rule that the stock block does not. The stock run and its
 measurement were made once, by hand, and are not part of ``make``.
 
-6 Open
+6 Runs L4, L5 and M2
+====================
+
+Commit eae3d94 took the spacing stage, the post-route round's
+rule-spacing steps and their failing case out of the build and CI, since
+the trunk's rule draws no wide wire: both flows go from the post-route
+round (``5_5_eco``) to the final stage. A clean clone of that commit with
+an empty build folder ran ``make kit synth``, then
+``make compact-signoff SIGNOFF_FLAGS=--record`` and ``make signoff`` side
+by side, at 4 threads and 8 for detailed routing and the post-route round.
+
+L4 is that derivative. Global placement took 707 s, global routing 331 s
+(the clock report there: ``clk_sym`` insertion 331.9 ps, skew 60.2 ps) and
+detailed routing 2,216 s, with no marker. The post-route round read
+-3.6 ps of setup at SS on the extracted wires, at ``wd_in[121]`` of
+``u_coef_bank1``; every other endpoint had +5.8 ps or more. The path runs
+from ``u_dwell_sequencer.ready_sample`` through the buffer tree of the
+plan-ready gating (fanouts of 10, 36 and 51) to the banks' write data, and
+its last stage, ``hold5403``, a ``BUFx2`` that hold repair before routing
+had put there, drives ``wd_in[121]`` of both banks (23.6 fF): 93.8 ps with
+a 192 ps slew, and 28.2 ps of wire. Global routing had estimated the
+block at +34.6 ps. The round's hold repair added 2 cells and rerouted 128
+nets (1,242 s). OpenSTA at SS on its final database and SPEF, run by hand
+with the flow's constraints, read -4.4 ps at the same pin. The full-size block of
+the same clone added no cell in the round, and its final DEF and netlist
+equal M1's but for the names of four clock buffers named after a memory
+address. Both runs were stopped in their views once the miss had been
+read, so neither was signed off.
+
+Commit fc7d177 mends the miss at its cause: the post-route round sizes
+cells on paths under a setup margin of 10 ps at SS on the extracted wires,
+before its hold repair (``repair_timing -setup`` by drive strength and
+threshold voltage only: no buffers added or removed, no gate cloned and no
+pin swapped, so every net keeps its pins and only the sized cells move),
+and the hold repair then keeps setup at 0 or more. A trial of that round
+on L4's detailed route read +28.2 ps after the sizing (four cells: two
+sized up, two to a lower threshold voltage); it was stopped before its
+route.
+
+L5 and M2 are a clean clone of fc7d177 on the same build folder, whose
+stages up to detailed routing have the same inputs and were kept. The
+post-route round ran again, then the final stage, the views and their
+checks, the project's scripts, and for the derivative the failing cases of
+the spare and decap checks: the steps of ``make compact-signoff`` and
+``make signoff``, with the sign-off command at 8 jobs
+(``signoff run signoff/grapnel_mod_c.toml -j 8 --record`` and
+``signoff run signoff/grapnel_mod.toml -j 8``), and then the metal rules
+check (``make compact-metal-rules``, ``make metal-rules``).
+
+In L5 the round sized four cells (two up, two in threshold voltage) and
+read +28.2 ps at SS, added two hold buffers, and rerouted 320 nets in
+1,277 s with no marker; the decap count stayed at 938. The sign-off
+command gave::
+
+    SIGNOFF PASS grapnel_mod_c: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+in 4,401 s, beside M2's run. ``lock`` is not applicable in a clean clone
+and ``record`` wrote the figures to ``runs/signoff.csv``. In M2 the round
+sized one cell (to a lower threshold voltage) and read +49.0 ps at SS, and
+rerouted 72 nets. Its first sign-off run gave ``SIGNOFF FAIL grapnel_mod
+(not signed off): 28 passed; failed: record``: setup at SS was 0.048818 ns
+against 0.019741 ns in ``runs/signoff.csv``, outside the 0.0222 ns that
+``record`` allows, and every other check passed. The command was run again
+on the same database with ``--record``::
+
+    SIGNOFF PASS grapnel_mod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+in 3,688 s.
+
+The project's scripts passed on both: the shift simulation of 16 chains
+(2,635 bits; the derivative's 47 spare flops left out), the clock report,
+the floorplan and scan check (aspect 1.5000 for core and die; 938 decap
+cells, none loose, in L5), the SLVT ban on 12 checkpoints and two
+netlists, the
+four-state run, the views with every model pair at most 0.01 ps
+optimistic, the failing cases of the model check, and in L5 those of the
+spare and decap checks.
+
+====================================== ===================== ===================== ===================== =====================
+Figure                                 L3 (release 2.1)      L5                    M1                    M2
+====================================== ===================== ===================== ===================== =====================
+Trunk width on M5, M6 and M7           48, 64, 64 nm         24, 32, 32 nm         24, 32, 32 nm         24, 32, 32 nm
+``clk_sym`` setup at SS, ``func``      +1.3 ps               +29.2 ps              +5.8 ps               +48.8 ps
+Setup at TT and FF, ``func``           +286.9, +405.4 ps     +316.6, +400.7 ps     +280.0, +342.6 ps     +280.0, +342.1 ps
+Hold at FF, both modes                 +10.5 ps              +10.1 ps              +9.8 ps               +9.9 ps
+``clk_sym`` insertion, skew at SS      305.9 ps, 60.8 ps     304.6 ps, 62.9 ps     302.3 ps, 50.7 ps     302.3 ps, 50.7 ps
+Static IR drop, worst rail             0.82%                 0.82%                 0.84%                 0.84%
+Power at the workload                  60.95 mW              60.96 mW              61.15 mW              61.15 mW
+Wire length                            367,326 um            367,333 um            355,233 um            355,224 um
+Cell area                              7,064 um2             7,065 um2             6,993 um2             6,993 um2
+Decap cells                            943                   938                   -                     -
+Planted faults                         5 of 5                5 of 5                4 of 4                4 of 4
+Surviving mutants                      4                     4                     4                     4
+M4.W.3 to M7.W.3, routed metal         not measured          0                     0                     0
+Gaps at short edges, routed metal      not measured          22,080                22,137                22,136
+====================================== ===================== ===================== ===================== =====================
+
+The worst setup path of L5 at SS runs from ``ready_sample`` to
+``wd_in[118]`` of ``u_coef_bank1``, and its worst hold path at FF from
+the port ``s_axis_h_tvalid`` to ``u_framer_h.beat_valid``. The four surviving mutants of L5 are those of L3. The metal
+rules check passed every W.3 row on M4 to M7 of both layouts and failed on
+the gaps at short edges, by rule:
+
+====================== ============== ==============
+Rule                   L5             M2
+====================== ============== ==============
+M1.S.2 tip to side     8,965          8,939
+M1.S.4 tip to tip      4,236          4,121
+M1.S.5 tip to tip      1,806          1,806
+M1.S.6 corner          3,622          3,681
+M3.S.2 tip to side     3,451          3,589
+Others                 0              0
+Total                  22,080         22,136
+====================== ============== ==============
+
+The routed derivative of L5 is ``doc/respin_layout.png``, with its spares
+and decap marked in ``doc/respin_marked.png``, and the full-size block of
+M2 is ``doc/full_layout.png``.
+
+7 Open
 ======
 
-* The 22,137 gaps at short edges on M1 and M3 of run M1 are a miss of the
-  metal rules check, and ``make signoff`` fails on them after the sign-off
-  command. Keeping them would take the manual's figures into the router's
-  rules, or pads of the supply grid's stacks and pin access vias that
-  leave the figures, and neither was tried.
+* The gaps at short edges on M1 and M3 (22,080 in L5, 22,136 in M2) are a
+  miss of the metal rules check, listed in ``signoff/pending``, and
+  ``make signoff`` and ``make compact-signoff`` fail on them after the
+  sign-off command. Keeping them would take the manual's figures into the
+  router's rules, or pads of the supply grid's stacks and pin access vias
+  that leave the figures, and neither was tried.
 * The flow's deck over the whole die of M1 (``klayout -b -r`` with the
   platform's deck, on three cores) was stopped after about an hour in its
-  ACTIVE rules, so no full-die report of the deck was read. Only the
-  sign-off command's draws of windows (the default one and seed 125) were.
-* Release 2.1's layout (run L3) was drawn with the 48 nm trunk and was not
-  measured by the check; it is expected to break M5.W.3 to M7.W.3 as the
-  full-size block did. The sources now draw a narrower trunk, so
-  ``make compact-signoff`` no longer rebuilds L3's layout.
+  ACTIVE rules, so no full-die report of the deck was read, for M1, L5 or
+  M2. Only the sign-off command's draws of windows were.
+* L5 is a development run with ``--record``, on a build folder whose
+  stages up to detailed routing were made by the clone of commit eae3d94
+  from an empty folder. No release build of a clean clone with an empty
+  build folder has been run for release 2.1.
+* The layouts of runs F4, F5, K3 and L3 and release 1.1's ECO on F5 keep
+  the 48 nm trunk, and were not measured by the check.
+* The post-route round's setup sizing was run on L4's route (the trial,
+  stopped before its route), L5 and M2 only. It sizes cells with slack
+  under 10 ps at SS, so it can also change a block that meets setup, as
+  in M2 (one cell).

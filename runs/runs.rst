@@ -39,6 +39,9 @@ L1     2     final      +13.1    -        +0.1      0        0     -         rel
 L2     2     sign-off   +1.3     0        +10.5     0        0     -         release 2.1, 1 routing marker
 L3     2     sign-off   +1.3     0        +10.5     0        0     7,064     release 2.1, signed off
 M1     2     sign-off   +5.8     0        +9.8      0        0     6,993     full size, trunk at M5 width
+L4     2     post-route -3.6     -        -         0        -     -         derivative, trunk at layers' width
+L5     2     sign-off   +29.2    0        +10.1     0        0     7,065     release 2.1 layout, setup sizing
+M2     2     sign-off   +48.8    0        +9.9      0        0     6,993     full size, setup sizing
 ====== ===== ========== ======== ======== ========= ======== ===== ========= ==============================
 
 Up to P3 the slacks are at placement with ideal clocks. R1 and F1 give the
@@ -76,3 +79,10 @@ clock trunk at the layers' own width, recorded in ``runs/rules.rst``. It
 was signed off by the command, and the project's check of the kit's metal
 rules over the whole die failed on 22,137 gaps at short edges on M1 and
 M3.
+L4 laid the derivative out with that trunk and without the spacing
+stage; its post-route round read -3.6 ps of setup at SS on extracted
+wires (its WNS figure), and it was stopped before sign-off. L5 and M2 are
+the derivative and the full-size block with the post-route round's setup
+sizing, both signed off by the command; the metal rules check passed
+their W.3 rows and failed on their gaps at short edges. All three are
+recorded in ``runs/rules.rst``, section 6.

@@ -23,35 +23,40 @@ two faults of release 2.0 mended and a die of the specification's aspect,
 beats that an underrun or a cut frame left owed even when no beat is
 presented at the inspecting edge, where release 2.0 started a dummy frame,
 and `s_axis_*_tready`, `rpt_ready` and `ring_in_ready` are 0 from the first
-edge at which the logic behind the port is in reset. The development run
-L3 (the sources of commit 18bb341 on the detailed route of run L2) gave
-**SIGNOFF PASS grapnel_mod_c** with `signoff run
-signoff/grapnel_mod_c.toml -j 8 --record` after `make compact-final
-compact-views compact-scripts compact-spares-bad compact-decap-bad`, the
-steps of `make compact-signoff` with the sign-off command at 8 jobs, and
-every project script passed on it. L3 differs from L2, whose sign-off
-failed one M5 spacing item beside the `clk_sym` trunk, by a new flow stage
-that moves such metal out of the band that the layer's spacing table keeps
-beside the trunk's 48 nm wires; it moved one via stack by 12 nm. No clean
-release build of release 2.1 has been run, so its figures are those of the
-development run.
-The mends, their tests and the runs are recorded in `runs/respin.rst`.
+edge at which the logic behind the port is in reset. Its layout is run L5,
+on the sources of commit fc7d177: a clean clone of that commit ran the
+steps of `make compact-signoff` (`make compact-final compact-views
+compact-scripts compact-spares-bad compact-decap-bad`, then `signoff run
+signoff/grapnel_mod_c.toml -j 8 --record`, the sign-off command at 8 jobs,
+and `make compact-metal-rules`), on a build folder whose stages up to
+detailed routing, with the same inputs, a clean clone of commit eae3d94
+had made from empty. It gave **SIGNOFF PASS grapnel_mod_c** (28 passed),
+every project script passed on it, and the metal rules check passed its
+width rows and failed on the gaps at short edges below. No release build
+of release 2.1 from an empty build folder has been run, so it has no
+release commit, and its figures are those of the development run L5. The
+mends and their tests are recorded in `runs/respin.rst`, and L5 in
+`runs/rules.rst`, section 6.
 
 The layouts of runs F4, F5, K3 and L3, and release 1.1's ECO on F5, drew
 the `clk_sym` trunk 48 nm wide on M5 and 64 nm on M6 and M7, which breaks
 rules M5.W.3 to M7.W.3 of the kit. The sign-off command's deck did not
 find it: it reads those rules only on pieces shorter than 481 nm and in
 the windows that it draws. The clock trunk's non-default rule now keeps
-the layers' own width and doubles only the spacing. The project's
-check of the kit's metal rules over the whole die
-(`scripts/check_metal_rules.py`) measures those widths at every length,
-and the gaps at short edges on M1 to M3 (rules M1.S.1 to M1.S.6), whose
-markers the deck drops. Run M1, the full-size block `grapnel_mod` on
-the sources of commit 25933d0, gave **SIGNOFF PASS grapnel_mod** (30 passed)
-and no width fault on M4 to M7, and the check failed on 22,137 gaps at
-short edges that the router leaves on M1 and M3. Those gaps belong to the
-same five rules that the platform's stock `gcd` block breaks (138 markers).
-The record is `runs/rules.rst`.
+the layers' own width and doubles only the spacing, and the post-route
+round sizes cells on paths under a setup margin of 10 ps on the extracted
+wires before its hold repair. The project's check of the kit's metal
+rules over the whole die (`scripts/check_metal_rules.py`) measures those
+widths at every length, and the gaps at short edges on M1 to M3 (rules
+M1.S.1 to M1.S.6), whose markers the deck drops. On L5 and on run M2, the
+full-size block `grapnel_mod` of the same commit (**SIGNOFF PASS
+grapnel_mod**, 28 passed, with `--record`, after a first run had failed
+only `record`, since setup at SS rose from M1's +5.8 ps to +48.8 ps), it
+found no width fault on M4 to M7, and
+failed on 22,080 and 22,136 gaps at short edges that the router leaves on
+M1 and M3, a miss listed in `signoff/pending`. Those gaps belong to the
+same five rules that the platform's stock `gcd` block breaks (138
+markers). The record is `runs/rules.rst`.
 
 Release 2.0 is commit 75cf2be, the same derivative with the two faults and
 a die of 190.620 x 128.520 um (1.483 : 1): run K3 in `runs/runs.rst`, a
@@ -117,36 +122,33 @@ in their die and release 2.1 meets; the hand-off views with a max
 and a min timing model for each mode and corner and their check; the
 planted faults; the two faults of release 2.0 in the RTL; releases 1.0,
 1.0.1, 1.1 (the `FREEZE` ECO below) and 2.0 (the compact derivative,
-release build K3); release 2.1's development run L3, signed off; and in
-the sources, the trunk's width fault (run M1).
-Open: release 2.1's clean release build, which has not been run, so
-release 2.1 has no release commit yet, and its layout, which carries the
-48 nm trunk. The 22,137 gaps at short edges on M1 and M3 of run M1 are a
-miss of the metal rules check, and `make signoff` fails on them after the
-sign-off command. The DRC deck of the command checks a fifth of the die's
-windows, and timing through the SRAMs rests on typical-only views. What the
+release build K3); and release 2.1's layout L5 with the trunk at the
+layers' width, signed off by the command, as is the full-size block's M2.
+Open: release 2.1's release build from an empty build folder, which has
+not been run, so release 2.1 has no release commit yet. The gaps at short
+edges on M1 and M3 (22,080 in L5, 22,136 in M2) are a miss of the metal
+rules check, listed in `signoff/pending`, and `make signoff` and
+`make compact-signoff` fail on them after the sign-off command. The DRC
+deck of the command checks a fifth of the die's windows, and timing
+through the SRAMs rests on typical-only views. What the
 model check leaves out is listed in `runs/views.rst`, section 4, and what
 the ECO leaves unchecked in `runs/eco.rst`, section 7: among it, two clock
 buffers of the release flow are named after a memory address, so their
 names differ between builds. Open in releases 2.0 and 2.1
-(`runs/compact.rst`, section 11, and `runs/respin.rst`): the decap total is
-an estimate and its report names the wrong bound, the spares were not
-exercised by a metal-only change, and the post-route round still puts
-obstructions in the way of nets that it finds beside the trunk before its
-route, which the router could not end markers with in a trial
-(`runs/respin.rst`, section 8). CI took 31.7 minutes at release 2.0, over
+(`runs/compact.rst`, section 11, and `runs/respin.rst`, section 8): the
+decap total is an estimate and its report names the wrong bound, and the
+spares were not exercised by a metal-only change. CI took 31.7 minutes at release 2.0, over
 the 20-minute aim; its function groups now run once, and `.ci/run` on a
-clean clone of commit 25933d0 with an empty `HOME` passed in 1,058 s
-(17.6 minutes) on the development machine, with the metal rules check's
-failing case.
+clean clone of commit fc7d177 with an empty `HOME` passed in 1,000 s
+(16.7 minutes) on the development machine, beside a sign-off run at 8
+jobs, with the metal rules check's failing case.
 
 ## Releases
 
 ### Release 2.1
 
 Release 2.1 is the derivative of release 2.0 built again from its RTL, with
-three changes to the design and one to the flow (the spacing stage
-below). The framer starts the discard of owed beats at
+three changes to the design. The framer starts the discard of owed beats at
 every inspecting edge at which beats are owed, unless the beat of the edge
 before was taken there (section 4.1 of `doc/interface.rst`), and starts no
 dummy frame while beats are owed. The ready outputs of the symbol inputs,
@@ -160,61 +162,65 @@ gained the tests `owed_discard`, `owed_after_payload` and
 `reset_ready_sym`, `_rpt` and `_ring`, which open the frames and reset runs,
 and each fails on the RTL before the mends (`runs/respin.rst`, section 1).
 
-The development run L2 ran `make compact-signoff SIGNOFF_FLAGS=--record`
-on the sources of commit e014dc0 (the RTL of commit b58dbc5). Every check
-that ended passed but `routing`, which found one M5 spacing marker: a via
-stack of the `clk_sym` tree's root net 60 nm from the trunk's 48 nm wire,
-where the layer's spacing table asks 72 nm beside a wire that wide. The
-trunk's non-default rule doubles the default spacing (48 nm), and the
-router keeps only that. The flow now raises the rule's spacing to the
-table's figure in the post-route round, and a new stage after it,
-`5_6_spacing` (`flow/eco_spacing.tcl`), lists other nets' metal within
-that figure of a wide rule wire, moves it to the first track outside the
-band, and fails on any place left or any router marker around it. Its
-failing case is `make check-rule-spacing-bad`, in CI
-(`runs/respin.rst`, section 6).
+Its flow draws the `clk_sym` trunk at the layers' own width with double
+spacing (section 5.3 of `doc/plan.rst`), and its post-route round sizes
+cells on paths under 10 ps of setup at SS on the extracted wires, by drive
+strength and threshold voltage only, before it repairs hold. Run L4, the
+first layout with the narrower trunk, missed setup at SS by 3.6 ps at
+`u_coef_bank1`'s write data, where a `BUFx2` hold buffer drives both
+banks' pins over a long net; the sizing is the mend. The earlier runs L2
+and L3 of `runs/respin.rst` drew the 48 nm trunk; the spacing stage that
+L3 ran beside it, the post-route round's rule-spacing steps and their
+failing case (`flow/eco_spacing.tcl`, `flow/rule_spacing_move.tcl`,
+`flow/rule_spacing.tcl`, `tests/cases/rule_spacing_near.tcl`) stay in the
+tree, out of the build and CI, and run at commit 0d2125b
+(`make spacing`, `make check-rule-spacing-bad`).
 
-L3 ran the post-route round again on L2's detailed route (it repeated
-L2's, 4 new cells and 157 nets rerouted), the spacing stage moved the one
-via stack from x = 95.244 to 95.232 um, and the final stage, views,
-model checks (all five pairs at most 0.01 ps optimistic) and every project
-script passed: the shift simulation of 16 chains with the spares left
+L5 ran the post-route round (four cells sized, two hold buffers added,
+320 nets rerouted, no marker), the final stage, the views, model checks
+(all five pairs at most 0.01 ps optimistic) and every project script,
+which passed: the shift simulation of 16 chains with the spares left
 out, the clock report, the floorplan and scan check (aspect 1.5000 for
-core and die), the SLVT ban on 13 checkpoints and two netlists, the
-four-state run, and the failing cases of the spare, decap, floorplan and
-model checks. The sign-off command then gave
+core and die), the SLVT ban on 12 checkpoints and two netlists, the
+four-state run, and the failing cases of the spare, decap and model
+checks. The sign-off command then gave
 
-    SIGNOFF PASS grapnel_mod_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS grapnel_mod_c: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-The figures of the following table come from L3's sign-off reports
-(`runs/respin.rst`, section 7), against release 2.0's development run K1.
+`lock` is not applicable in a clean clone, and `record` wrote the run's
+figures to `runs/signoff.csv`. The figures of the following table come
+from L5's sign-off reports, its clock report and the metal rules check
+(`runs/rules.rst`, section 6), against release 2.0's development run K1.
 
-| Figure                                   | Limit or goal        | Release 2.0 (K1)       | Release 2.1 (L3)       |
+| Figure                                   | Limit or goal        | Release 2.0 (K1)       | Release 2.1 (L5)       |
 |------------------------------------------|----------------------|------------------------|------------------------|
-| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| Sign-off command                         | SIGNOFF PASS         | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed |
 | Die                                      | 1.5 : 1, at most 24,500 um2 | 190.620 x 128.520 um, 1.483 : 1 | 190.620 x 127.080 um, 1.500 : 1, 24,224 um2 |
-| `clk_sym` setup at SS, `func`            | met                  | +25.7 ps               | +1.3 ps                |
-| Setup at TT and FF, `func`               | met                  | +311.4, +418.8 ps      | +286.9, +405.4 ps      |
-| Hold at FF, both modes                   | met                  | +10.3 ps               | +10.5 ps               |
-| `clk_sym` insertion, skew at SS          | 350 ps, 80 ps        | 318.6 ps, 51.1 ps      | 305.9 ps, 60.8 ps      |
+| `clk_sym` setup at SS, `func`            | met                  | +25.7 ps               | +29.2 ps               |
+| Setup at TT and FF, `func`               | met                  | +311.4, +418.8 ps      | +316.6, +400.7 ps      |
+| Hold at FF, both modes                   | met                  | +10.3 ps               | +10.1 ps               |
+| `clk_sym` insertion, skew at SS          | 350 ps, 80 ps        | 318.6 ps, 51.1 ps      | 304.6 ps, 62.9 ps      |
 | Static IR drop, worst rail               | 3%                   | 0.82%                  | 0.82%                  |
-| Power at the workload                    | -                    | 60.97 mW               | 60.95 mW               |
-| Wire length                              | -                    | 357,556 um             | 367,326 um             |
+| Power at the workload                    | -                    | 60.97 mW               | 60.96 mW               |
+| Wire length                              | -                    | 357,556 um             | 367,333 um             |
 | Synthesized cells                        | about 50,000         | 47,462                 | 47,547                 |
-| Spare cells, decap cells                 | -                    | 611 in 47 clusters, 1,135 | 611 in 47 clusters, 943 |
+| Spare cells, decap cells                 | -                    | 611 in 47 clusters, 1,135 | 611 in 47 clusters, 938 |
 | Planted faults                           | each caught          | 5 of 5                 | 5 of 5                 |
 | Surviving mutants                        | each gets a test     | 3                      | 4                      |
+| M4.W.3 to M7.W.3 over the whole die      | no marker            | broken along the 48 nm trunk, not counted | 0     |
+| Gaps at short edges on M1 to M3          | no class beyond the stock block's | not measured | 22,080 in the stock block's five rules; the check fails, listed miss |
 
 The worst setup path at SS runs from the sequencer's `PLAN_READY` sample
-to the `u_coef_bank1` macro, and the worst hold path at FF ends at a
-prefilter coefficient flop's scan input. The fourth surviving mutant
-inverts `answered` in the ring node's refusal term; a trial test did not
-kill it, and it is listed with the others in `runs/respin.rst`, section 8.
+to `u_coef_bank1`'s write data, and the worst hold path at FF from the
+port `s_axis_h_tvalid` to the H framer's `beat_valid`. The fourth
+surviving mutant inverts `answered` in the ring node's refusal term; a
+trial test did not kill it, and it is listed with the others in
+`runs/respin.rst`, section 8.
 
 ![Release 2.1 with spares and decap](doc/respin_marked.png)
 
-The picture marks the 611 spare cells in red and the 943 decap cells in
-blue on the routed derivative of run L3 (`flow/layout_marked.py`);
+The picture marks the 611 spare cells in red and the 938 decap cells in
+blue on the routed derivative of run L5 (`flow/layout_marked.py`);
 `doc/respin_layout.png` is the plain layout.
 
 ### Release 2.0
@@ -414,8 +420,9 @@ need the GUI, run off screen).
 
 `make signoff` runs the same flow in release 1.0's larger outline, with
 `signoff/grapnel_mod.toml`: synthesis, floorplan, power grid, placement
-with scan and the scan enable tree, clock tree, repair, routing, the ECO
-stage with hold repair on extracted wires, fill, stream, the hand-off
+with scan and the scan enable tree, clock tree, repair, routing, the
+post-route round with setup sizing and hold repair on extracted wires,
+fill, stream, the hand-off
 views, the project's own scripts (the scan shift simulation of the final
 netlist, the four-state reset simulation, the `clk_sym` insertion and skew
 report on extracted wires, the floorplan, scan and utilization check, and
