@@ -139,9 +139,9 @@ names differ between builds. Open in releases 2.0 and 2.1
 decap total is an estimate and its report names the wrong bound, and the
 spares were not exercised by a metal-only change. CI took 31.7 minutes at release 2.0, over
 the 20-minute aim; its function groups now run once, and `.ci/run` on a
-clean clone of commit fc7d177 with an empty `HOME` passed in 1,000 s
-(16.7 minutes) on the development machine, beside a sign-off run at 8
-jobs, with the metal rules check's failing case.
+clean clone of commit 22b305b with an empty `HOME` passed in 1,053 s
+(17.6 minutes) alone on the development machine, with the metal rules
+check's failing case.
 
 ## Releases
 
